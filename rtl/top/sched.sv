@@ -107,6 +107,7 @@ module sched (
   logic [3:0]            record_pending;
   logic [3:0]            result_valid;
   logic [3:0][35:0]      result_data;
+  logic [3:0]            idle_seen;
 
   // Retired windows
   logic [1:0]            retired;
@@ -143,8 +144,10 @@ module sched (
     if (!rst_n) begin
       result_valid <= '0;
       result_data  <= '0;
+      idle_seen    <= '1;
     end else begin
       result_valid <= res_valid;
+      idle_seen    <= lane_idle;
       for (int lane = 0; lane < 4; lane++) begin
         if (res_valid[lane]) begin
           result_data[lane] <= res_data[lane];
@@ -301,7 +304,9 @@ module sched (
   logic [23:0] dispatch_bit;
 
   assign reading   = load_claim | bank_loading;
-  assign lane_free = ~busy & lane_idle;
+  // lane_idle rises with res_valid and busy falls only after the registered
+  // result, so the registered copy is never stale while busy is clear.
+  assign lane_free = ~busy & idle_seen;
 
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
@@ -750,6 +755,7 @@ module sched (
   always_ff @(posedge clk_acc) begin
     if (rst_n) begin
       control_channel_shared : assert (!(header_valid && rnti_valid));
+      free_lane_idle : assert ((lane_free & ~lane_idle) == '0);
     end
   end
 
