@@ -514,11 +514,12 @@ module bd_top_tb;
   endfunction
 
   function automatic void expect_counts(input int ss, input int tag, input int queued,
-                                        input int decoded, input int skipped);
+                                        input int decoded, input int skipped,
+                                        input int dropped = 0);
     int minimum[3];
     int maximum[3];
-    minimum = '{decoded, skipped, 0};
-    maximum = '{decoded, skipped, 0};
+    minimum = '{decoded, skipped, dropped};
+    maximum = '{decoded, skipped, dropped};
     u_score.expect_eob(ss, tag, 1, queued, minimum, maximum);
   endfunction
 
@@ -647,6 +648,7 @@ module bd_top_tb;
 
     generate_restart();
     generate_saturation();
+    generate_ties();
   endtask
 
   // ==========================================================================
@@ -928,6 +930,102 @@ module bd_top_tb;
 
     u_score.expect_group(1, 1, 1);
     u_score.allow(lane_record(strong_dci, 127));
+  endtask
+
+  // ==========================================================================
+  // Matches in one clk_acc cycle
+  // ==========================================================================
+
+  // Search space 0 returns at tag 104 with two candidates at each test
+  // boundary, one on each of two levels, and a DCI for each. The lower
+  // level's candidate starts on lane 0 two clk_acc cycles before the higher
+  // level's starts on lane 1. Its load is 12 beats (24 clk_vit cycles)
+  // shorter and its code 4 bits longer, which adds 28 clk_vit cycles of
+  // trellis and traceback at N_BFLY = 16, so both lanes match in the same
+  // clk_acc cycle. Only the higher level's record may leave, and the lower
+  // match counts as dropped.
+  //
+  // Window 104 to 111 pairs level 2 (lane 0) with level 3 (lane 1) at tag
+  // 111, with both DCIs sent in tags 108 to 111 only, so that the level 2
+  // boundary of tag 107 sees zeros. Window 112 to 119 pairs level 0 with
+  // level 1 at tag 113.
+  lane_dci_t tie_dcis[4];
+
+  function automatic void add_pair_subframe(input int ss, input int tag, input int ecces,
+                                            input lane_dci_t dcis[2], input logic [1727:0] bits[2],
+                                            input logic present);
+    logic [47:0] beat;
+    int          offset;
+    for (int n = 0; n < 12 * ecces; n++) begin
+      beat = '0;
+      for (int i = 0; i < 6; i++)
+        foreach (dcis[d]) begin
+          offset = 6 * (n - 12 * dcis[d].start) + i;
+          if (present && offset >= 0 && offset < 72 * dcis[d].length)
+            beat[6 * i +: 6] = bits[d][offset] ? 6'h3f : 6'h01;
+        end
+      beat[36]    = 1'(ss);
+      beat[47:37] = 11'(tag);
+      add_command(BEAT, 64'(beat), 0, (n == 12 * ecces - 1) ? 1 : 0);
+    end
+  endfunction
+
+  task automatic generate_ties();
+    logic [1727:0] bits[4];
+    lane_dci_t     pair[2];
+    logic [1727:0] pair_bits[2];
+
+    //                ss level entry start length size  K  rnti payload         tags
+    tie_dcis[0] = '{0, 3, 0, 0, 2, 0, 24, 1, 32'hb4e1_7c29, '{111, 111}};
+    tie_dcis[1] = '{0, 2, 0, 2, 1, 1, 28, 2, 32'h6d38_a05f, '{111, 111}};
+    tie_dcis[2] = '{0, 1, 0, 0, 2, 0, 24, 3, 32'h27c9_5be4, '{113, 113}};
+    tie_dcis[3] = '{0, 0, 0, 2, 1, 1, 28, 0, 32'hd15a_e783, '{113, 113}};
+    foreach (tie_dcis[n])
+      bits[n] = u_encoder.encode(tie_dcis[n].code_length, tie_dcis[n].length,
+                                 tie_dcis[n].payload, lane_rntis[tie_dcis[n].rnti_index]);
+
+    // Rmax 8, SIZE0 8 and SIZE1 12, THR 0 on level 3, CAND on levels 2 and 3
+    add_command(WRITE, 64'h010, 64'h800c_0803, 0);
+    add_command(WRITE, 64'h03c, 64'h0, 0);
+    add_command(WRITE, 64'h100, 64'h0, 0);
+    add_command(WRITE, 64'h120, 64'h0, 0);
+    for (int n = 0; n < 2; n++)
+      add_cand(0, tie_dcis[n].level, 0, tie_dcis[n].start, tie_dcis[n].length,
+               tie_dcis[n].size_select);
+    add_command(WRITE, 64'h000, 64'h1, 0);
+    pair      = '{tie_dcis[0], tie_dcis[1]};
+    pair_bits = '{bits[0], bits[1]};
+    for (int tag = 104; tag < 112; tag++) begin
+      add_pair_subframe(0, tag, 3, pair, pair_bits, tag >= 108);
+      add_command(SYNC, 64'h0, 64'(tag), 0);
+      if (tag == 107)
+        expect_counts(0, tag, 1, 1, 0);
+      else if (tag == 111)
+        expect_counts(0, tag, 2, 1, 0, 1);
+      else
+        expect_counts(0, tag, 0, 0, 0);
+    end
+
+    // CAND on levels 0 and 1
+    add_command(WRITE, 64'h140, 64'h0, 0);
+    add_command(WRITE, 64'h160, 64'h0, 0);
+    for (int n = 2; n < 4; n++)
+      add_cand(0, tie_dcis[n].level, 0, tie_dcis[n].start, tie_dcis[n].length,
+               tie_dcis[n].size_select);
+    add_command(WRITE, 64'h000, 64'h1, 0);
+    pair      = '{tie_dcis[2], tie_dcis[3]};
+    pair_bits = '{bits[2], bits[3]};
+    for (int tag = 112; tag < 114; tag++) begin
+      add_pair_subframe(0, tag, 3, pair, pair_bits, tag == 113);
+      add_command(SYNC, 64'h0, 64'(tag), 0);
+    end
+    expect_counts(0, 112, 1, 0, 1);
+    expect_counts(0, 113, 2, 1, 0, 1);
+
+    for (int n = 0; n < 4; n += 2) begin
+      u_score.expect_group(0, 1, 1);
+      u_score.allow(lane_record(tie_dcis[n], tie_dcis[n].tags[0]));
+    end
   endtask
 
   // ==========================================================================
