@@ -366,8 +366,14 @@ track count at about 70 um. An entry strip of about 40 um under bank 0 carries
 the clock trunk and the soft-symbol nets from the SW corner to the spine.
 Channels between lanes are at most 30 um. Signals route on Metal1 to Metal5.
 
-The die follows from the lane quad's height and the 1.6:1 aspect, as derived
-below.
+The die follows from the room that the top's logic needs in the spine and
+from the 1.6:1 aspect, as derived below. The lane quad alone would set a
+height of 2109.24 um and a spine of 510.56 um, but the top's logic
+(690,000 um2 of cells after the clock tree in run ``top_pass2``) then sat at
+a local density of 0.8 there and left 18,911 global-route overflow. At a
+density of about 0.55 it needs some 1.25 mm2 beside the banks, so the die
+grows by 27 rows in height and the aspect gives the width (run
+``top_floorplan2``).
 
 ================================  ==============  ==============================
 Item                              Value (um)      Derivation
@@ -375,23 +381,25 @@ Item                              Value (um)      Derivation
 Lane                              1037.76 x       section 7.1
                                   953.82
 Channel between lanes             20.16           at most 30
-Feed strips                       90.72 each      about 90, from the track count
-Core height                       2109.24         two lanes, channel and two
-                                                  strips, on the 3.78 um rows
-Die                               3410.88 x       core with 11.34 and 10.08 um
-                                  2131.92         margins, at 1.600:1
+Core height                       2211.30         585 rows of 3.78 um
+Die                               3574.08 x       core with 11.34 and 10.08 um
+                                  2233.98         margins, at 1.600:1
+                                                  (7.98 mm2)
+Feed strips                       141.75 each     what the lanes and their
+                                                  channel leave of the core
+                                                  height
 Bank column                       1864.20 tall    eight banks, four 70.14 um
                                                   channels, 40.32 um entry strip
-Spine                             510.56 wide     what the banks and the quad
-                                                  leave
+Spine                             673.76 wide     what the banks and the quad
+                                                  leave of the core width
 ================================  ==============  ==============================
 
 The top's placeable core is the core less banks, lanes, channels and halos.
-Its utilization is measured on the rows and listed against the 50% target
-(39.8% at placement). The rows offer more room than the cells need, so the
-placer packs the logic to a local density of 0.8 around its connections
-rather than spreading it over the whole spine and both feed strips, which
-keeps the strips free for the lane buses (run ``top_place_density``).
+Its utilization is measured on the rows and listed against the 50% target.
+The rows offer more room than the cells need at 50%, because the bank
+column and the quad fix the die's shape. The placer packs the logic to a
+local density of 0.55 around its connections rather than over the whole
+spine and both feed strips, which keeps the strips free for the lane buses.
 
 8 Size
 ======

@@ -6,6 +6,7 @@
 
 FLOW_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME  ?= /opt/orfs/flow
+export FLOW_HOME
 FLOW_WORK  ?= $(abspath $(FLOW_DIR)/../build/flow)
 FLOW_CORES ?= 4
 NUM_CORES  ?= $(FLOW_CORES)
@@ -19,6 +20,7 @@ define flow_level
 $(1)_WORK    = $(FLOW_WORK)/$(2)
 $(1)_RESULTS = $$($(1)_WORK)/results/ihp-sg13g2/$(2)/base
 $(1)_OBJECTS = $$($(1)_WORK)/objects/ihp-sg13g2/$(2)/base
+$(1)_LOGS    = $$($(1)_WORK)/logs/ihp-sg13g2/$(2)/base
 $(1)_ORFS    = $$(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(FLOW_DIR)/$(2)/config.mk \
                WORK_HOME=$$($(1)_WORK) NUM_CORES=$(NUM_CORES)
@@ -48,7 +50,50 @@ $(1)-grt:
 $(1)-route:
 	$$($(1)_ORFS) route
 $(1)-final:
+	$$($(1)_ORFS) cts
+	$$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(1)-hold
 	$$($(1)_ORFS) finish
+	$$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(1)-eco
+
+# Hold repair after the tree, one session for each corner in HOLD_CORNERS,
+# from the tree builder's database into the one that global routing reads.
+# A level without HOLD_CORNERS repairs hold in the flow's own steps.
+.PHONY: $(1)-hold
+$(1)-hold:
+	$$($(1)_ENV) && \
+	if [ -z "$$$${HOLD_CORNERS:-}" ] || [ $$($(1)_RESULTS)/4_2_hold.stamp -nt $$($(1)_RESULTS)/4_1_cts.odb ]; then \
+	  exit 0; \
+	fi && \
+	input=$$($(1)_RESULTS)/4_1_cts.odb && \
+	for corner in $$$$HOLD_CORNERS; do \
+	  output=$$($(1)_RESULTS)/4_2_hold_$$$$corner.odb; \
+	  HOLD_CORNER=$$$$corner HOLD_INPUT=$$$$input HOLD_OUTPUT=$$$$output \
+	    $$($(1)_RUN) $(FLOW_DIR)/common/repair_hold.tcl > $$($(1)_LOGS)/4_2_hold_$$$$corner.log 2>&1 || exit 1; \
+	  input=$$$$output; \
+	done && \
+	cp $$$$input $$($(1)_RESULTS)/4_cts.odb && \
+	touch $$($(1)_RESULTS)/4_2_hold.stamp
+
+# Repair rounds on the routed database, one for each corner in ECO_CORNERS,
+# into the variant eco, whose final views a level with ECO_CORNERS hands off.
+$(1)_ECO = $$($(1)_WORK)/results/ihp-sg13g2/$(2)/eco
+.PHONY: $(1)-eco
+$(1)-eco:
+	$$($(1)_ENV) && \
+	if [ -z "$$$${ECO_CORNERS:-}" ] || [ $$($(1)_ECO)/6_final.gds -nt $$($(1)_RESULTS)/6_final.odb ]; then \
+	  exit 0; \
+	fi && \
+	mkdir -p $$($(1)_ECO) $$($(1)_WORK)/logs/ihp-sg13g2/$(2)/eco $$($(1)_WORK)/reports/ihp-sg13g2/$(2)/eco && \
+	input=$$($(1)_RESULTS)/6_final.odb && \
+	for corner in $$$$ECO_CORNERS; do \
+	  output=$$($(1)_ECO)/6_eco_$$$$corner.odb; \
+	  ECO_CORNER=$$$$corner ECO_INPUT=$$$$input ECO_OUTPUT=$$$$output \
+	    $$($(1)_RUN) $(FLOW_DIR)/common/eco.tcl > $$($(1)_WORK)/logs/ihp-sg13g2/$(2)/eco/6_eco_$$$$corner.log 2>&1 || exit 1; \
+	  input=$$$$output; \
+	done && \
+	cp $$$$input $$($(1)_ECO)/6_1_fill.odb && \
+	cp $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_ECO)/6_1_fill.sdc && \
+	$$($(1)_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # One openroad session for each corner, so that no view mixes corners.
 .PHONY: $(1)-abstract

@@ -11,8 +11,8 @@ related_clocks = [["clk_vit", "clk_acc", "clk_fe"]]
 
 [files]
 synth = "build/flow/bd_top/results/ihp-sg13g2/bd_top/base/1_2_yosys.v"
-odb   = "build/flow/bd_top/results/ihp-sg13g2/bd_top/base/6_final.odb"
-gds   = "build/flow/bd_top/results/ihp-sg13g2/bd_top/base/6_final.gds"
+odb   = "build/flow/bd_top/results/ihp-sg13g2/bd_top/eco/6_final.odb"
+gds   = "build/flow/bd_top/results/ihp-sg13g2/bd_top/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

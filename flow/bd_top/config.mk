@@ -52,12 +52,13 @@ endif
 # ============================================================================
 # Floorplan
 # ============================================================================
-# The die is 1.6:1. Its height holds the lane quad with a feed strip above
-# and below, and its width the bank column, the spine and the quad. Both
-# origins stay on the 0.48 um site and 0.42 um track grid, and the core
+# The die is 1.6:1, with the bank column in the west, the spine and the lane
+# quad in the east. Its width gives the spine room for the top's logic at a
+# local density of about 0.55, and its height follows from the aspect ratio.
+# Both origins stay on the 0.48 um site and 0.42 um track grid, and the core
 # edges on the 3.78 um row grid.
-export DIE_AREA  = 0 0 3410.88 2131.92
-export CORE_AREA = 10.08 11.34 3400.80 2120.58
+export DIE_AREA  = 0 0 3574.08 2233.98
+export CORE_AREA = 10.08 11.34 3564.00 2222.64
 
 # Bank column, flush with the west core edge, bank 0 at the bottom
 export BANK_ENTRY_STRIP = 40.32
@@ -92,12 +93,16 @@ export PIN_SIDES = clk_vit:west tclk:west div_sync:west rst_n:west s_llr_*:west 
 # pin edges than ROW_HALO.
 export MACRO_HALO = $(ROW_HALO) $(BANK_TIE_GAP)
 
-# At the rows' own uniform density (0.5) the placer spread the logic over
-# the whole spine, the feed strips and the corner above the banks, and the
-# global route overflowed by 77,792. At 0.8 the wirelength fell by a third
-# and the overflow to 15,627. Its routability mode inflated cells against a
-# congestion estimate that was over everywhere, and only lengthened wires.
-export PLACE_DENSITY          = 0.80
+# At the rows' own uniform density the placer spreads the logic over the
+# whole spine and both feed strips, and the wires grow by half. Packed at
+# 0.8 into the first die's 510 um spine, the logic left 18,911 global-route
+# overflow on Metal4. The placer's routability mode inflates cells against
+# an estimate that reads most tiles as full, and only lengthens wires.
+export PLACE_DENSITY          = 0.55
+
+# The reset inputs assert asynchronously and are bounded by set_max_delay
+# alone, so the placement check accepts them without an input delay.
+export UNTIMED_INPUTS = rst_n presetn
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_PINS_ARGS        = -min_distance 1 -min_distance_in_tracks
 
@@ -128,17 +133,20 @@ export CLOCK_BALANCE_LIMIT     = 40
 export CLOCK_BALANCE_TOLERANCE = 0.08
 export LANE_SLOW_LIB           = $(LANE_VIEWS)/bd_lane_slow.lib
 
-# After the tree, repair_timing sat at -0.65 ns for 600 iterations on paths
-# from the lanes' lane_idle and result outputs into the scheduler, which
-# neither sizing nor buffering can shorten. Setup repair is cut off after
-# 300 iterations, and the first pass skips the repair after global route.
-# Hold is not repaired in the flow: with both corners loaded, the gated
-# clocks take the slow corner's latency up to their gates at the fast corner
-# too, which showed removal and hold misses of up to 2 ns that a session
-# with one corner does not see. Hold is repaired on the routed database, one
-# corner at a time.
+# Setup repair after the tree is cut off after 300 iterations: before the
+# scheduler registered lane_idle, it sat at -0.65 ns for 600 iterations on
+# the lanes' outputs, which no sizing or buffering can shorten.
 export CTS_REPAIR_ARGS         = -setup -max_iterations 300
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Hold is repaired after the tree in one session for each corner, the fast
+# corner first (repair_hold.tcl, run by flow.mk). With both corners loaded,
+# the gated clocks take the slow corner's latency up to their gates at the
+# fast corner too, which showed removal and hold misses of up to 2 ns that
+# a session with one corner does not see. The margin covers the change from
+# placement to extracted parasitics.
+export HOLD_CORNERS      = fast slow
+export HOLD_SLACK_MARGIN = 0.08
 
 # ============================================================================
 # Routing
@@ -146,19 +154,25 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export ANTENNA_PORT_DIODES  = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 
-# The first full pass goes on to detailed routing with whatever overflow the
-# global router leaves, so that every later stage is exercised and measured.
-# After each round of congestion iterations the router drops the
-# non-default rule of a few clock nets and starts again; at 30 iterations a
-# round took 25 minutes.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
+# About a thousand overflows remain on the grid cells along the bank pin
+# edges, where every SRAM pin needs a vertical track into the channel. The
+# detailed router has the pins' own access there, so the global route may
+# end with them. Each round of congestion iterations drops the non-default
+# rule of a few clock nets and starts again, so rounds are kept short.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# The first pass bounds detailed routing, and leaves antenna repair to the
-# next pass, so that it reaches a GDS within a working day.
-# Antenna repair after global route stopped the stage when legalization
-# found no site for one repeater beside the new diodes (DPL-0036). The lane
-# pin and port diodes stay, and the rest is left to the next pass.
-export DETAILED_ROUTE_END_ITERATION = 6
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export SKIP_ANTENNA_REPAIR          = 1
+# Antennas are repaired after global route and, at most twice, after
+# detailed routing.
+export DETAILED_ROUTE_END_ITERATION = 40
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export SKIP_ANTENNA_REPAIR          = 0
+
+# ============================================================================
+# Repair on the routed database
+# ============================================================================
+# Slew, capacitance and hold are repaired once more on the extracted wires,
+# one round for each corner (eco.tcl, run by flow.mk), into the variant eco
+# whose views are handed off.
+export ECO_CORNERS = fast slow
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/pre_detail_route.tcl

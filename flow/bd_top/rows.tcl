@@ -122,6 +122,7 @@ cut_rows_at $block [list $column $quad]
 set gap    [expr {round($::env(BANK_TIE_GAP) * $dbu)}]
 set origin [$core yMin]
 set tie_rows [dict create]
+set spare_ys {}
 dict for {index inst} $banks {
   set box [$inst getBBox]
   if {[$inst getOrient] eq "MX"} {
@@ -134,6 +135,14 @@ dict for {index inst} $banks {
   odb::dbRow_create $block TIE_ROW_$index $row_site [$core xMin] $y \
     [dict get $row_orient $y] HORIZONTAL $count $site_width
   dict set tie_rows $index [list $y [$core xMin]]
+
+  # A second row, further into the channel, takes the hold buffers and
+  # antenna diodes of the SRAM inputs, which found no room beside the tie
+  # cells and stopped legalization after antenna repair.
+  set outer [expr {[$inst getOrient] eq "MX" ? $y + $row_height : $y - $row_height}]
+  odb::dbRow_create $block TIE_ROW_${index}_OUTER $row_site [$core xMin] $outer \
+    [dict get $row_orient $outer] HORIZONTAL $count $site_width
+  lappend spare_ys $outer
 }
 
 # ============================================================================
@@ -195,9 +204,9 @@ utl::info FLW 112 "Placed $tie_total bank tie cells in [dict size $tie_rows] tie
 # ============================================================================
 
 # The placer ignores missing rows, so the column and the quad are blocked as
-# well. Tie rows stay open: their free sites take the repeaters of the long
-# bank nets.
-set tie_ys {}
+# well. Tie rows stay open to legalization: their free sites take the
+# repeaters, hold buffers and diodes of the long bank nets.
+set tie_ys $spare_ys
 dict for {index row} $tie_rows {
   lappend tie_ys [lindex $row 0]
 }
@@ -210,3 +219,12 @@ foreach y [lsort -integer $tie_ys] {
 }
 odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 odb::dbBlockage_create $block {*}$quad
+
+# The global placer packed the bank slices' registers into the tie rows,
+# beside the SRAM pins, and left no site for the buffers and diodes that
+# repair puts there later. Soft blockages keep global placement out and
+# leave the rows to legalization.
+foreach y $tie_ys {
+  set blockage [odb::dbBlockage_create $block $x0 $y $x1 [expr {$y + $row_height}]]
+  $blockage setSoft
+}

@@ -65,8 +65,23 @@ if { $sdc_error } {
 }
 result [expr {[llength $unmatched] == 0}] sdc_matches \
   "[llength $unmatched] queries match nothing [lrange $unmatched 0 4]"
-result [check_setup -verbose] constrained \
-  "check_setup (unconstrained endpoints, missing delays, unclocked registers, loops)"
+# Registers on several clocks are left out, since a flow SDC may time the
+# shift and functional clocks together. Inputs named in UNTIMED_INPUTS are
+# bounded by set_max_delay alone and need no input delay.
+set untimed [expr {[info exists ::env(UNTIMED_INPUTS)] ? $::env(UNTIMED_INPUTS) : ""}]
+set inputs_report [file join $::env(OBJECTS_DIR) check_setup_inputs.txt]
+check_setup -verbose -no_input_delay > $inputs_report
+set report_file [open $inputs_report]
+set missing {}
+foreach line [split [read $report_file] "\n"] {
+  if {[regexp {^\s+(\S+)\s*$} $line -> port] && $port ni $untimed} {
+    lappend missing $port
+  }
+}
+close $report_file
+set others_clean [check_setup -verbose -no_output_delay -no_clock -unconstrained_endpoints -loops -generated_clocks]
+result [expr {$others_clean && [llength $missing] == 0}] constrained \
+  "check_setup (unconstrained endpoints, missing delays, unclocked registers, loops); [llength $missing] inputs without delay [lrange $missing 0 4]"
 
 # ============================================================================
 # Placement
