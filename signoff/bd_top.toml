@@ -9,10 +9,15 @@ patience = 4
 # clk_acc and clk_fe are gated from clk_vit at a fixed phase.
 related_clocks = [["clk_vit", "clk_acc", "clk_fe"]]
 
+# The hand-off database is the repair rounds' (eco); -D stage=base reads
+# the flow's own routed database instead.
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/flow/bd_top/results/ihp-sg13g2/bd_top/base/1_2_yosys.v"
-odb   = "build/flow/bd_top/results/ihp-sg13g2/bd_top/eco/6_final.odb"
-gds   = "build/flow/bd_top/results/ihp-sg13g2/bd_top/eco/6_final.gds"
+odb   = "build/flow/bd_top/results/ihp-sg13g2/bd_top/$stage/6_final.odb"
+gds   = "build/flow/bd_top/results/ihp-sg13g2/bd_top/$stage/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -161,12 +161,18 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 # rule of a few clock nets and starts again, so rounds are kept short.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Antennas are repaired after global route and, at most twice, after
-# detailed routing.
-export DETAILED_ROUTE_END_ITERATION = 40
-export SKIP_ANTENNA_REPAIR_POST_DRT = 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
-export SKIP_ANTENNA_REPAIR          = 0
+# The detailed router reaches about 470 violations by its 17th iteration,
+# all of them along the bank pin edges in the channels, where the global
+# route also leaves its last overflows, and then only oscillates (466, 828,
+# 656 up to the 21st). It stops there, and antenna repair after detailed
+# routing, which would rerun it from those violations twice, is left to the
+# repair rounds on the routed database. After global route the repair placed
+# its 467 diodes and then spent over 20 minutes rerouting around the same
+# overflows (updateDirtyRoutes), so it is left out too. The lane pin and
+# port diodes go in before global route.
+export DETAILED_ROUTE_END_ITERATION = 17
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export SKIP_ANTENNA_REPAIR          = 1
 
 # ============================================================================
 # Repair on the routed database
@@ -175,4 +181,8 @@ export SKIP_ANTENNA_REPAIR          = 0
 # one round for each corner (eco.tcl, run by flow.mk), into the variant eco
 # whose views are handed off.
 export ECO_CORNERS = fast slow
+
+# The router's own violations along the bank pin edges stay, so each round
+# routes its changed nets for a few iterations only.
+export ECO_ROUTE_END_ITERATION = 5
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/pre_detail_route.tcl

@@ -94,8 +94,8 @@ source $::env(FLOW_COMMON)/global_connect.tcl
 # ============================================================================
 source $::env(PRE_DETAIL_ROUTE_TCL)
 set route_args [list -output_drc [file rootname $::env(ECO_OUTPUT)]_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+if {[info exists ::env(ECO_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 }
 detailed_route {*}$route_args
 
