@@ -164,12 +164,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # The detailed router reaches about 470 violations by its 17th iteration,
 # all of them along the bank pin edges in the channels, where the global
 # route also leaves its last overflows, and then only oscillates (466, 828,
-# 656 up to the 21st). It stops there, and antenna repair after detailed
-# routing, which would rerun it from those violations twice, is left to the
-# repair rounds on the routed database. After global route the repair placed
-# its 467 diodes and then spent over 20 minutes rerouting around the same
-# overflows (updateDirtyRoutes), so it is left out too. The lane pin and
-# port diodes go in before global route.
+# 656 up to the 21st). It stops there. Antenna repair after detailed
+# routing would rerun it from those violations twice, and after global route
+# the repair placed its 467 diodes and then spent over 20 minutes rerouting
+# around the same overflows (updateDirtyRoutes), so both are left out until
+# the bank pin edges route clean. The lane pin and port diodes go in before
+# global route.
 export DETAILED_ROUTE_END_ITERATION = 17
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_ANTENNA_REPAIR          = 1

@@ -90,7 +90,7 @@ global_route -end_incremental -allow_congestion
 source $::env(FLOW_COMMON)/global_connect.tcl
 
 # ============================================================================
-# Detailed route, antennas and fill
+# Detailed route and fill
 # ============================================================================
 source $::env(PRE_DETAIL_ROUTE_TCL)
 set route_args [list -output_drc [file rootname $::env(ECO_OUTPUT)]_drc.rpt -verbose 1]
@@ -99,12 +99,9 @@ if {[info exists ::env(ECO_ROUTE_END_ITERATION)]} {
 }
 detailed_route {*}$route_args
 
-set rounds 0
-while {[check_antennas] && $rounds < 2} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
+# Antennas are reported only. With the global router's incremental state
+# loaded, repair_antennas reroutes around every remaining overflow, which
+# took over 20 minutes after global route.
 check_antennas
 
 filler_placement $::env(FILL_CELLS)
