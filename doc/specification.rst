@@ -25,6 +25,13 @@ outcome at the ports are given in the Mahonia-BD Interface Specification. This
 document gives the algorithms, the units, the pipeline and the implementation
 plan.
 
+The RTL is frozen at commit ``d98f97b``. The first full pass of the top
+(run ``top_pass2``) called for one change, a register on each lane's
+``lane_idle`` in the scheduler, which that commit makes. Later RTL changes
+are made as ECOs on the frozen design. The die that the floorplan and the
+utilization targets give is 3574.08 x 2233.98 um (7.98 mm2), derived in
+section 7.2.
+
 2 Units
 =======
 
@@ -453,25 +460,28 @@ insertion delays is not used, because it put 3 ns of delay buffers ahead of
 both clock gates.
 
 The insertion delay is budgeted below against the limit of 5.1 ns. The
-measured figures are placement estimates at the slow corner with the late
-derating (run ``top_run1``, clock tree stage).
+aligned arrival is a placement estimate at the slow corner without
+derating, and the latest sink is measured flat on the routed top at the
+slow corner with the late derating.
 
 =====================================  ==========  ==========================
 Part                                   Delay ns    Source
 =====================================  ==========  ==========================
-Trunk, SW corner to clock centre       1.05        six buffers, 2.1 mm
-Root mux                               0.50        slow corner
-Centre to the farthest lane pin        1.6         nine buffers, 2.8 mm
+Trunk, SW corner to clock centre       1.00        seven buffers, 2.2 mm
+Root mux                               0.76        270 fF load, flat, routed
+Centre to the farthest lane pin        1.6         nine buffers, estimate
 Lane tree                              1.04        lane timing view
-Aligned arrival of every branch        4.19        run ``top_run1``
-Latest sink, flat, routed first pass   5.196       run ``top_pass2``
+Aligned arrival of every branch        4.40        run ``top_pass3``
+Latest sink, flat, routed              5.037       run ``top_pass3``
 =====================================  ==========  ==========================
+
+The root mux drives both clock gates and the lane branches directly, at
+0.86 ns of slew, and is the largest single part of the margin that remains.
 
 The aim is 0.5 ns of skew within a domain and 0.4 ns at every crossing
 register, against limits of 0.7 and 0.8 ns. The lane alone measured 0.15 ns.
-The first routed pass of the top measured 0.702 ns within a domain and
-0.721 ns at crossing registers, flat at the slow corner, over wiring that
-still detours around the congestion (run ``top_pass2``).
+The routed top measured 0.581 ns within a domain and 0.430 ns at crossing
+registers, flat at the slow corner (run ``top_pass3``).
 
 10 Power grid
 =============
@@ -507,3 +517,21 @@ the top                                             ``scan_out[4l+7:4l+4]``
 
 Shift runs at 25 MHz on ``tclk`` with both clock gates held open and both
 resets held inactive. The longest chain takes 58 us to load.
+
+12 Timing repair
+================
+
+Setup is repaired by the flow after the clock tree, with both corners
+loaded. Hold is repaired after the tree in one session for each corner, the
+fast corner first, to a margin of 0.08 ns on placement parasitics. With both
+corners loaded, the gated clocks would take the slow corner's latency up to
+their gates at the fast corner too, and the repair would chase misses that a
+session with one corner does not see. Buffers added at the fast corner add
+more delay at the slow one, where the second session repairs hold without
+giving up setup slack.
+
+After detailed routing, one repair round for each corner, again fast first,
+extracts the routed wires, repairs slew, capacitance and hold, legalizes only
+the new and resized cells and routes their nets again. On the present layout
+its detailed route does not converge (run ``top_pass3``), so the flow's own
+routed database is the one that the top hands off.

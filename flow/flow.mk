@@ -53,7 +53,6 @@ $(1)-final:
 	$$($(1)_ORFS) cts
 	$$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(1)-hold
 	$$($(1)_ORFS) finish
-	$$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(1)-eco
 
 # Hold repair after the tree, one session for each corner in HOLD_CORNERS,
 # from the tree builder's database into the one that global routing reads.
@@ -75,7 +74,8 @@ $(1)-hold:
 	touch $$($(1)_RESULTS)/4_2_hold.stamp
 
 # Repair rounds on the routed database, one for each corner in ECO_CORNERS,
-# into the variant eco, whose final views a level with ECO_CORNERS hands off.
+# into the variant eco. Not yet part of $(1)-final: on the top its detailed
+# route starts from over half a million violations.
 $(1)_ECO = $$($(1)_WORK)/results/ihp-sg13g2/$(2)/eco
 .PHONY: $(1)-eco
 $(1)-eco:

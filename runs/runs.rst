@@ -26,4 +26,5 @@ Run                     Level    Stage reached  WNS     TNS     Hold    Overflow
 ``top_run1``            bd_top   clock tree     +0.33   0.00    -1.83   n/a       n/a     n/a      estimate
 ``top_pass2``           bd_top   GDS            +0.40   0.00    -0.46   18,911    20,971  n/a      estimate
 ``top_floorplan2``      bd_top   global route   n/a     n/a     n/a     1,139     n/a     n/a      flow
+``top_pass3``           bd_top   GDS            -1.95   -245.4  -0.073  299       852     828,261  sign-off
 ======================  =======  =============  ======  ======  ======  ========  ======  =======  ========

@@ -161,16 +161,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 # rule of a few clock nets and starts again, so rounds are kept short.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# The detailed router reaches about 470 violations by its 17th iteration,
-# all of them along the bank pin edges in the channels, where the global
-# route also leaves its last overflows, and then only oscillates (466, 828,
-# 656 up to the 21st). It stops there. Antenna repair after detailed
+# The detailed router reaches 466 violations at its 15th and 16th
+# iterations (counted from 0), all of them along the bank pin edges in the
+# channels, where the global route also leaves its last overflows, and then
+# only oscillates (828, 710, 656 up to the 20th). It stops there. Antenna repair after detailed
 # routing would rerun it from those violations twice, and after global route
 # the repair placed its 467 diodes and then spent over 20 minutes rerouting
 # around the same overflows (updateDirtyRoutes), so both are left out until
 # the bank pin edges route clean. The lane pin and port diodes go in before
 # global route.
-export DETAILED_ROUTE_END_ITERATION = 17
+export DETAILED_ROUTE_END_ITERATION = 16
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_ANTENNA_REPAIR          = 1
 
@@ -178,8 +178,10 @@ export SKIP_ANTENNA_REPAIR          = 1
 # Repair on the routed database
 # ============================================================================
 # Slew, capacitance and hold are repaired once more on the extracted wires,
-# one round for each corner (eco.tcl, run by flow.mk), into the variant eco
-# whose views are handed off.
+# one round for each corner (eco.tcl, make top-eco), into the variant eco.
+# The stage is not yet part of make top-final: the detailed router stopped
+# on stored wires of nets on ports and lane pins (DRT-1010), and with those
+# wires removed its first iteration counted 534,607 violations.
 export ECO_CORNERS = fast slow
 
 # The router's own violations along the bank pin edges stay, so each round

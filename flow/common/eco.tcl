@@ -84,6 +84,25 @@ foreach inst $changed {
     }
   }
 }
+
+# The detailed router reads the stored wires of nets on a port or a lane pin
+# as non-orthogonal (DRT-1010) and stops, so those nets are routed again too.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set boundary [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set boundary 1
+      break
+    }
+  }
+  if {$boundary} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 utl::info FLW 152 "Wires removed from $rerouted nets."
 
 global_route -end_incremental -allow_congestion

@@ -12,15 +12,18 @@ AXI4-Stream port, and the configuration sits behind APB3.
 
 The design is **not signed off**. The lane (`bd_lane`) has been taken to
 GDS and passes its sign-off run (`SIGNOFF PASS`, 29 checks, run
-`lane_full2`). The top level (`bd_top`) has had its first full pass to GDS
-with the lane's views (runs `top_run1`, `top_pass2`): placement, its clock
-tree (trunks from the SW corner, the clock centre in the spine, placed lane
-branches and aligned branch delays), global routing with 18,911 overflow and
-a bounded detailed route that left 20,971 violations. Its hold is not yet
-repaired, and RTL freeze is not declared: the first pass calls for a
-register on the lanes' `lane_idle` outputs (see below) and a floorplan with
-more vertical routing capacity in the spine. Every open item stands in
-`signoff/pending`.
+`lane_full2`). The top level (`bd_top`) has been routed to GDS with the
+lane's views on a die widened for its logic (run `top_pass3`): placement,
+its clock tree (trunks from the SW corner, the clock centre in the spine,
+placed lane branches and aligned branch delays), hold repair one corner at
+a time, global routing with 299 overflow and a detailed route that leaves
+a few hundred violations along the bank pin edges. Every open item stands
+in `signoff/pending`.
+
+The RTL is frozen at commit `d98f97b`, which registers each lane's
+`lane_idle` in the scheduler, the one change that the top's first pass
+(run `top_pass2`) called for. The die is 3574.08 x 2233.98 um (7.98 mm2,
+1.600:1), derived in section 7.2 of the specification.
 
 ## Targets and results
 
@@ -32,30 +35,32 @@ estimates read one corner at a time with the sign-off mode constraints.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Clock, lane | 7.234 ns, slow corner, 5% OCV | setup slack +0.215 ns, hold +0.031 ns (sign-off) | `lane_full2`, 9a6e28d |
-| Clock, top, setup | 7.234 ns, slow corner | -2.78 ns (sign-off, partial run, on wires detoured around the overflow); +0.40 ns after the clock tree, estimate | `top_pass2`, f5c20b9 |
-| Clock, top, hold | 0 ns, every corner | -0.49 ns (slow) to -0.28 ns (fast) on scan inputs and bank SRAM data pins (sign-off, partial run); not yet repaired | `top_pass2`, f5c20b9 |
-| Global route, top | no overflow | 18,911 overflow, 6.09 m of wire | `top_pass2`, f5c20b9 |
-| Detailed route, top | no violation | 20,971 violations after six iterations (bounded first pass); sign-off: 3,999 shorts, 427 antenna nets | `top_pass2`, f5c20b9 |
-| Port skew, top | 0.5 to 1.2 ns by clock | at most 0.33 ns (clk_fe) and 0.59 ns (tclk) (sign-off) | `top_pass2`, f5c20b9 |
-| Throughput, 48 aggregation-24 decodes | 13,824 clk_vit cycles | 11,716 cycles | bench `+test=workload`, 2a0d1e6 |
+| Clock, top, setup | 7.234 ns, slow corner, 5% OCV | -1.95 ns on 288 scheduler endpoints, through slews that no repair on the routed wires has buffered yet (sign-off); +0.21 ns after hold repair, estimate | `top_pass3`, 25ef4b5 |
+| Clock, top, hold | 0 ns, every corner | -0.009 ns (slow), -0.047 ns (typical), -0.073 ns (fast) on at most 14 bank SRAM data pins (sign-off) | `top_pass3`, 25ef4b5 |
+| Global route, top | no overflow | 299 overflow along the bank pin edges, 5.89 m of wire | `top_pass3`, 25ef4b5 |
+| Detailed route, top | no violation | 852 violations along the bank pin edges after 17 iterations; sign-off: 226 shorts, 462 antenna nets, 2 LVS shorts | `top_pass3`, 25ef4b5 |
+| Port skew, top | 0.5 to 1.2 ns by clock | at most 0.585 ns (sign-off, every port clock within its limit) | `top_pass3`, 25ef4b5 |
+| Throughput, 48 aggregation-24 decodes | 13,824 clk_vit cycles | 11,716 cycles (sign-off goal) | `top_pass3`, d03ef07 |
 | Lane utilization | 52% | 52.0% of the rows (flow) | `lane_full2`, 9a6e28d |
-| Top utilization | 50% | 39.8% of the rows (open) | `top_place1`, 217a0e0 |
-| Outline | 1.6:1 | 3410.88 x 2131.92 um, 7.27 mm2 (1.5999:1) | `top_place1`, 217a0e0 |
-| Channels between lanes | at most 30 um | 20.16 um | `top_place1`, 217a0e0 |
-| Insertion delay | 5.1 ns | 5.196 ns flat, slow corner, on the first pass (lane alone 1.21 ns) | `top_pass2`, f5c20b9 |
-| Skew in a domain | 0.7 ns | 0.702 ns flat, slow corner, on the first pass (lane alone 0.15 ns) | `top_pass2`, f5c20b9 |
-| Skew at crossings | 0.8 ns | 0.721 ns flat, slow corner | `top_pass2`, f5c20b9 |
-| Flat timing | no negative slack | setup -3.02 ns, hold -0.53 ns (slow) | `top_pass2`, f5c20b9 |
-| Static IR drop | 1.5% per level | lane 0.13% with ideal supplies at its pins (sign-off) | `lane_full2`, 9a6e28d |
-| Lane power | none | 48.9 mW on the lane bench | `lane_full2`, 9a6e28d |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | `signoff --only coverage`, 2f03694 and later |
+| Top utilization | 50% | 27.7% of the rows, 30.2% with repair and tree cells (open) | `top_pass3`, 25ef4b5 |
+| Outline | 1.6:1 | 3574.08 x 2233.98 um, 7.98 mm2 (1.5999:1) | `top_pass3`, 25ef4b5 |
+| Channels between lanes | at most 30 um | 20.16 um | `top_pass3`, 25ef4b5 |
+| Insertion delay | 5.1 ns | 5.037 ns flat, slow corner (lane alone 1.21 ns) | `top_pass3`, 25ef4b5 |
+| Skew in a domain | 0.7 ns | 0.581 ns flat, slow corner (lane alone 0.15 ns) | `top_pass3`, 25ef4b5 |
+| Skew at crossings | 0.8 ns | 0.430 ns flat, slow corner | `top_pass3`, 25ef4b5 |
+| Flat timing | no negative slack | setup -2.42 ns, hold -0.022 ns (slow) and -0.099 ns (fast) | `top_pass3`, 25ef4b5 |
+| Static IR drop | 1.5% per level | top 0.16%, lane 0.13% (sign-off) | `top_pass3`, `lane_full2` |
+| Power | none | top 245.8 mW on the top bench workload, lanes and SRAMs 199.6 mW of it; lane 48.9 mW on its own bench (sign-off) | `top_pass3`, `lane_full2` |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | `top_pass3`, d03ef07 |
+| Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `top_pass3`, d03ef07 |
 
-The first pass of the top found one path that neither sizing nor buffering
-can close: `lane_idle` leaves each lane on its `clk_vit` edge and enters the
-scheduler's dispatch logic unregistered, so the lane's clock to output, up to
-2 mm of wire from lanes 1 and 3 and the dispatch logic share one `clk_vit`
-period. The lane results are already registered on arrival. The next RTL
-change registers `lane_idle` the same way.
+The top's sign-off run (`top_pass3`, every check but DRC) passed lock,
+design, bench, coverage, mutants, size, structure, crossings, placement,
+macros, grid, corners, parasitics, sdc, constrained, exceptions and levels.
+Gatesim, equiv, rtl, power, ir and goals passed every item and failed only
+on their pending rows of the first pass, which are now removed. Routing,
+antenna, LVS, slack, clocks and electrical are open with the figures above,
+DRC was not finished, and the top has no row in `runs/signoff.csv` yet.
 
 ## Layout of the repository
 
@@ -88,7 +93,8 @@ The test command, which CI runs through `.ci/run`, is `make ci`.
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make lane-final`, `make lane-abstract` | lane to GDS, then its LEF and one Liberty view per corner |
 | `make top-place`, `make top-check` | top through placement with the lane's views, and its floorplan and scan check |
-| `make top-final` | top to GDS with the lane's views |
+| `make top-final` | top to GDS with the lane's views, with hold repaired after the tree in one session per corner (`make top-hold`) |
+| `make top-eco` | repair rounds on the top's routed database, one per corner (does not converge yet, see `signoff/pending`) |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and the project's own checks, with one verdict; it takes hours and runs outside CI |
 | `make flat-timing`, `make flat-timing-negative` | flat timing of the top with its four lanes in both modes at both corners, the clock insertion, skew and crossing report, and their negative tests |
 | `make self-tests` | the four-state check and its negative test |
