@@ -17,8 +17,10 @@ lane's views on a die widened for its logic (run `top_pass3`): placement,
 its clock tree (trunks from the SW corner, the clock centre in the spine,
 placed lane branches and aligned branch delays), hold repair one corner at
 a time, global routing with 299 overflow and a detailed route that leaves
-a few hundred violations along the bank pin edges. Every open item stands
-in `signoff/pending`.
+852 violations along the bank pin edges. Its sign-off run passes the
+function, logic, power and IR-drop checks; routing, antennas, LVS, slack,
+clocks and electrical limits are open. Every open item stands in
+`signoff/pending`.
 
 The RTL is frozen at commit `d98f97b`, which registers each lane's
 `lane_idle` in the scheduler, the one change that the top's first pass
