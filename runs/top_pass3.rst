@@ -135,8 +135,13 @@ from the database::
 
 Every such net ends on a port or a lane pin. With the wires of those nets
 removed too (3,669 nets in all), the first iteration counted 534,607
-violations, and the round was stopped. The stage stays in the flow as
-``make top-eco`` and is not part of ``make top-final``.
+violations, and the round was stopped. Every net of the database still
+carries the guides of the flow's global route (45,818 nets), and the router
+assigned tracks to all of them over their stored wires. A third attempt
+cleared the guides of the 42,149 nets that kept their wires, and counted
+701,562 violations in its first iteration. Why the router takes up nets
+that keep their wires was not found in the session. The stage stays in the flow as ``make top-eco``
+and is not part of ``make top-final``.
 
 Sign-off
 ========
