@@ -8,7 +8,7 @@ decode lanes (`bd_lane`), each with a tail-biting Viterbi decoder, a 256x64
 survivor SRAM and a CRC check against four RNTIs. Matching DCIs leave on an
 AXI4-Stream port, and the configuration sits behind APB3.
 
-![bd_lane after detailed routing: derm (green) behind the ports, acs (yellow) in the middle, survivor SRAM at the south edge](doc/images/bd_lane_final.png)
+![bd_top after detailed routing (run top_pass3): the bank column in the west, the spine, and the lane quad in the east with the survivor SRAMs along the channel between its rows; power straps hidden](runs/top_pass3.png)
 
 The design is **not signed off**. The lane (`bd_lane`) has been taken to
 GDS and passes its sign-off run (`SIGNOFF PASS`, 29 checks, run
