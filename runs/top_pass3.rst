@@ -29,14 +29,14 @@ write and read data registers into both rows (763 um of cells in a 784 um
 row beside bank 3). Soft blockages over the tie rows now keep global
 placement out of them and leave them to legalization, which fills them with
 tie cells, repeaters and hold buffers only (693 um of 1,568 um beside bank 0
-after placement). The global-route overflow fell from 1,679 to 299, because
-the registers no longer sat in the channel mouths.
+after placement). With the registers out of the tie rows the global-route
+overflow fell from 1,679 to 299.
 
 Antenna repair after global route then placed its 467 diodes but spent over
 20 minutes rerouting the nets near the last overflows at the bank pin edges
 (``GlobalRouter::updateDirtyRoutes``, seen in a stack sample), and was
-stopped. It is left out there; antennas are repaired after detailed routing
-and in the repair rounds on the routed database.
+stopped. Antenna repair is left out of this pass, after detailed routing
+too (see below), and only the lane pin and port diodes are in.
 
 Clock tree and hold
 ===================
@@ -48,9 +48,9 @@ the ``clk_acc`` tree, the latest one (4,910 sinks):
 Group               Sinks   Arrival (ns)    Delay buffers
 ==================  ======  ==============  =================
 ``clk_acc``         4,910   4.396           0
-lanes 1 and 3       1 each  4.39, 4.37      0
-lanes 0 and 2       1 each  3.90, 3.87      4 each
-``clk_fe``          165     3.30            9
+lanes 1 and 3       1 each  4.36, 4.34      0
+lanes 0 and 2       1 each  3.86, 3.84      4 each
+``clk_fe``          165     3.26            9
 ==================  ======  ==============  =================
 
 These are placement estimates at the slow corner without derating.
