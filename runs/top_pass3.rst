@@ -192,7 +192,20 @@ shift    fast    +18.59      -0.099     n/a         n/a       n/a
 =======  ======  ==========  =========  ==========  ========  =========
 
 Insertion delay, skew within a domain and skew at crossing registers now
-meet their limits of 5.1, 0.7 and 0.8 ns. DRC was started separately and
-had not finished when this record was written.
+meet their limits of 5.1, 0.7 and 0.8 ns.
+
+DRC ran on its own (``--only drc``, 41 minutes, 862 rules of the kit's
+deck) and left 141 markers, all in the bank column: Metal4 spacing (M4.b
+53, M4.e 18), Metal5 spacing (M5.b 30, M5.e 1), Via4 spacing (V4.b 30) and
+Metal2 spacing (M2.b 8) at the SRAM pin edges, where the router left its
+violations, and one NW.b1 (PWell width between NWell regions) at
+(402.24, 1225.85) um beside the tie rows of bank 5.
+
+A detailed route started on the unmodified routed database in a fresh
+session, with no repair and no incremental global route, read its wires
+back without DRT-1010 and counted 877 violations after its first iteration.
+The failures of the repair rounds therefore come from their own steps
+(the incremental global route or the layer settings sourced before it),
+which is where the next pass looks.
 
 .. image:: top_pass3.png

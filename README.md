@@ -40,7 +40,7 @@ estimates read one corner at a time with the sign-off mode constraints.
 | Clock, top, setup | 7.234 ns, slow corner, 5% OCV | -1.95 ns on 288 scheduler endpoints, through slews that no repair on the routed wires has buffered yet (sign-off); +0.21 ns after hold repair, estimate | `top_pass3`, 25ef4b5 |
 | Clock, top, hold | 0 ns, every corner | -0.009 ns (slow), -0.047 ns (typical), -0.073 ns (fast) on at most 14 bank SRAM data pins (sign-off) | `top_pass3`, 25ef4b5 |
 | Global route, top | no overflow | 299 overflow along the bank pin edges, 5.89 m of wire | `top_pass3`, 25ef4b5 |
-| Detailed route, top | no violation | 852 violations along the bank pin edges after 17 iterations; sign-off: 226 shorts, 462 antenna nets, 2 LVS shorts | `top_pass3`, 25ef4b5 |
+| Detailed route, top | no violation | 852 violations along the bank pin edges after 17 iterations; sign-off: 226 shorts, 462 antenna nets, 2 LVS shorts, 141 DRC markers | `top_pass3`, 25ef4b5 |
 | Port skew, top | 0.5 to 1.2 ns by clock | at most 0.585 ns (sign-off, every port clock within its limit) | `top_pass3`, 25ef4b5 |
 | Throughput, 48 aggregation-24 decodes | 13,824 clk_vit cycles | 11,716 cycles (sign-off goal) | `top_pass3`, d03ef07 |
 | Lane utilization | 52% | 52.0% of the rows (flow) | `lane_full2`, 9a6e28d |
@@ -61,8 +61,9 @@ design, bench, coverage, mutants, size, structure, crossings, placement,
 macros, grid, corners, parasitics, sdc, constrained, exceptions and levels.
 Gatesim, equiv, rtl, power, ir and goals passed every item and failed only
 on their pending rows of the first pass, which are now removed. Routing,
-antenna, LVS, slack, clocks and electrical are open with the figures above,
-DRC was not finished, and the top has no row in `runs/signoff.csv` yet.
+antenna, LVS, slack, clocks and electrical are open with the figures above.
+DRC, run on its own, left 141 markers of 7 rules in the bank column. The
+top has no row in `runs/signoff.csv` yet.
 
 ## Layout of the repository
 
