@@ -204,8 +204,10 @@ violations, and one NW.b1 (PWell width between NWell regions) at
 A detailed route started on the unmodified routed database in a fresh
 session, with no repair and no incremental global route, read its wires
 back without DRT-1010 and counted 877 violations after its first iteration.
-The failures of the repair rounds therefore come from their own steps
-(the incremental global route or the layer settings sourced before it),
-which is where the next pass looks.
+The same restart after the top's layer settings and an empty incremental
+global route (``-start_incremental`` then ``-end_incremental``) counted the
+same 877. The failures of the repair rounds therefore come from the repair
+itself or from the way its changed nets lose their wires, which is where
+the next pass looks.
 
 .. image:: top_pass3.png
