@@ -9,6 +9,8 @@ FLOW_HOME  ?= /opt/orfs/flow
 export FLOW_HOME
 FLOW_WORK  ?= $(abspath $(FLOW_DIR)/../build/flow)
 FLOW_CORES ?= 4
+FLOW_VARIANT ?= base
+ECO_VARIANT  ?= $(if $(filter base,$(FLOW_VARIANT)),eco,$(FLOW_VARIANT)_eco)
 NUM_CORES  ?= $(FLOW_CORES)
 OPENROAD   ?= openroad
 
@@ -18,9 +20,9 @@ OPENROAD   ?= openroad
 define flow_level
 
 $(1)_WORK    = $(FLOW_WORK)/$(2)
-$(1)_RESULTS = $$($(1)_WORK)/results/ihp-sg13g2/$(2)/base
-$(1)_OBJECTS = $$($(1)_WORK)/objects/ihp-sg13g2/$(2)/base
-$(1)_LOGS    = $$($(1)_WORK)/logs/ihp-sg13g2/$(2)/base
+$(1)_RESULTS = $$($(1)_WORK)/results/ihp-sg13g2/$(2)/$(FLOW_VARIANT)
+$(1)_OBJECTS = $$($(1)_WORK)/objects/ihp-sg13g2/$(2)/$(FLOW_VARIANT)
+$(1)_LOGS    = $$($(1)_WORK)/logs/ihp-sg13g2/$(2)/$(FLOW_VARIANT)
 $(1)_ORFS    = $$(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(FLOW_DIR)/$(2)/config.mk \
                WORK_HOME=$$($(1)_WORK) NUM_CORES=$(NUM_CORES)
@@ -74,26 +76,32 @@ $(1)-hold:
 	touch $$($(1)_RESULTS)/4_2_hold.stamp
 
 # Repair rounds on the routed database, one for each corner in ECO_CORNERS,
-# into the variant eco. Not yet part of $(1)-final: on the top its detailed
-# route starts from over half a million violations.
-$(1)_ECO = $$($(1)_WORK)/results/ihp-sg13g2/$(2)/eco
+# into the variant eco. Each round reads the parasitics that a session of
+# its own extracted from the round before (the flow's 6_final.spef for the
+# first), and that session reports the round's result.
+$(1)_ECO = $$($(1)_WORK)/results/ihp-sg13g2/$(2)/$(ECO_VARIANT)
+$(1)_ECO_LOGS = $$($(1)_WORK)/logs/ihp-sg13g2/$(2)/$(ECO_VARIANT)
 .PHONY: $(1)-eco
 $(1)-eco:
 	$$($(1)_ENV) && \
 	if [ -z "$$$${ECO_CORNERS:-}" ] || [ $$($(1)_ECO)/6_final.gds -nt $$($(1)_RESULTS)/6_final.odb ]; then \
 	  exit 0; \
 	fi && \
-	mkdir -p $$($(1)_ECO) $$($(1)_WORK)/logs/ihp-sg13g2/$(2)/eco $$($(1)_WORK)/reports/ihp-sg13g2/$(2)/eco && \
+	mkdir -p $$($(1)_ECO) $$($(1)_ECO_LOGS) $$($(1)_WORK)/reports/ihp-sg13g2/$(2)/$(ECO_VARIANT) && \
 	input=$$($(1)_RESULTS)/6_final.odb && \
+	spef=$$($(1)_RESULTS)/6_final.spef && \
 	for corner in $$$$ECO_CORNERS; do \
 	  output=$$($(1)_ECO)/6_eco_$$$$corner.odb; \
-	  ECO_CORNER=$$$$corner ECO_INPUT=$$$$input ECO_OUTPUT=$$$$output \
-	    $$($(1)_RUN) $(FLOW_DIR)/common/eco.tcl > $$($(1)_WORK)/logs/ihp-sg13g2/$(2)/eco/6_eco_$$$$corner.log 2>&1 || exit 1; \
+	  ECO_CORNER=$$$$corner ECO_INPUT=$$$$input ECO_SPEF=$$$$spef ECO_OUTPUT=$$$$output \
+	    $$($(1)_RUN) $(FLOW_DIR)/common/eco.tcl > $$($(1)_ECO_LOGS)/6_eco_$$$$corner.log 2>&1 || exit 1; \
+	  spef=$$($(1)_ECO)/6_eco_$$$$corner.spef; \
+	  ECO_CORNER=$$$$corner ECO_INPUT=$$$$output ECO_SPEF=$$$$spef \
+	    $$($(1)_RUN) $(FLOW_DIR)/common/eco_extract.tcl > $$($(1)_ECO_LOGS)/6_eco_$$$${corner}_extract.log 2>&1 || exit 1; \
 	  input=$$$$output; \
 	done && \
 	cp $$$$input $$($(1)_ECO)/6_1_fill.odb && \
 	cp $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_ECO)/6_1_fill.sdc && \
-	$$($(1)_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$$($(1)_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # One openroad session for each corner, so that no view mixes corners.
 .PHONY: $(1)-abstract

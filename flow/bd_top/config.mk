@@ -62,7 +62,7 @@ export CORE_AREA = 10.08 11.34 3564.00 2222.64
 
 # Bank column, flush with the west core edge, bank 0 at the bottom
 export BANK_ENTRY_STRIP = 40.32
-export BANK_CHANNEL     = 70.14
+export BANK_CHANNEL    ?= 110.04
 export BANK_BACK_GAP    = 4.20
 export BANK_TIE_GAP     = 1.26
 
@@ -78,7 +78,6 @@ export POST_FLOORPLAN_TCL  = $(TOP_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macro_place.tcl
 export TAPCELL_TCL         = $(TOP_DIR)/rows.tcl
 export PDN_TCL             = $(TOP_DIR)/pdn.tcl
-export FASTROUTE_TCL       = $(TOP_DIR)/fastroute.tcl
 
 # ============================================================================
 # Placement
@@ -136,8 +135,7 @@ export LANE_SLOW_LIB           = $(LANE_VIEWS)/bd_lane_slow.lib
 # Setup repair after the tree is cut off after 300 iterations: before the
 # scheduler registered lane_idle, it sat at -0.65 ns for 600 iterations on
 # the lanes' outputs, which no sizing or buffering can shorten.
-export CTS_REPAIR_ARGS         = -setup -max_iterations 300
-export SKIP_INCREMENTAL_REPAIR = 1
+export CTS_REPAIR_ARGS = -setup -max_iterations 300
 
 # Hold is repaired after the tree in one session for each corner, the fast
 # corner first (repair_hold.tcl, run by flow.mk). With both corners loaded,
@@ -151,40 +149,36 @@ export HOLD_SLACK_MARGIN = 0.08
 # ============================================================================
 # Routing
 # ============================================================================
+# Bank nets stay in their channels (bank_blockages.tcl), and the lane pins
+# and ports get their antenna diodes before global route.
 export ANTENNA_PORT_DIODES  = 1
+export BANK_BLOCKAGES_TCL   = $(TOP_DIR)/bank_blockages.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 
-# About a thousand overflows remain on the grid cells along the bank pin
-# edges, where every SRAM pin needs a vertical track into the channel. The
-# detailed router has the pins' own access there, so the global route may
-# end with them. Each round of congestion iterations drops the non-default
-# rule of a few clock nets and starts again, so rounds are kept short.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Slew, capacitance and setup are repaired on the global routes, and the
+# antenna diodes placed, by post_global_route.tcl instead of the flow's own
+# steps, which would repair hold with both corners loaded. Unrepaired slews
+# on long routed wires cost 1.95 ns of setup in run top_pass3.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR     = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/post_global_route.tcl
+export SLEW_MARGIN             = 20
+export CAP_MARGIN              = 20
+export GRT_REPAIR_ARGS         = -setup_margin 0.05 -max_iterations 300
+export GRT_ANTENNA_ITERATIONS  = 3
+export ANTENNA_RATIO_MARGIN    = 20
 
-# The detailed router reaches 466 violations at its 15th and 16th
-# iterations (counted from 0), all of them along the bank pin edges in the
-# channels, where the global route also leaves its last overflows, and then
-# only oscillates (828, 710, 656 up to the 20th). It stops there. Antenna repair after detailed
-# routing would rerun it from those violations twice, and after global route
-# the repair placed its 467 diodes and then spent over 20 minutes rerouting
-# around the same overflows (updateDirtyRoutes), so both are left out until
-# the bank pin edges route clean. The lane pin and port diodes go in before
-# global route.
-export DETAILED_ROUTE_END_ITERATION = 16
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export SKIP_ANTENNA_REPAIR          = 1
+# Antennas left after detailed routing get diodes and a further route, at
+# most twice.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export DETAILED_ROUTE_END_ITERATION = 30
+export POST_DETAIL_ROUTE_TCL        = $(TOP_DIR)/post_detail_route.tcl
 
 # ============================================================================
 # Repair on the routed database
 # ============================================================================
 # Slew, capacitance and hold are repaired once more on the extracted wires,
 # one round for each corner (eco.tcl, make top-eco), into the variant eco.
-# The stage is not yet part of make top-final: the detailed router stopped
-# on stored wires of nets on ports and lane pins (DRT-1010), and with those
-# wires removed its first iteration counted 534,607 violations.
 export ECO_CORNERS = fast slow
-
-# The router's own violations along the bank pin edges stay, so each round
-# routes its changed nets for a few iterations only.
-export ECO_ROUTE_END_ITERATION = 5
-export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/pre_detail_route.tcl
+export ECO_ROUTE_END_ITERATION = 10

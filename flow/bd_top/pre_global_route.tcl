@@ -1,5 +1,5 @@
 # ============================================================================
-# pre_global_route.tcl  Antenna diodes at the lane pins
+# pre_global_route.tcl  Lane pin diodes, bank routing blockages
 # ============================================================================
 # The lane abstract carries no antenna values, so the router cannot see the
 # gates behind a lane input, nor judge a top net that a lane output drives.
@@ -76,6 +76,8 @@ global_connect
 detailed_placement
 check_placement -verbose
 utl::info FLW 132 "Lane pin diodes inserted: $count"
+
+source $::env(BANK_BLOCKAGES_TCL)
 
 # ============================================================================
 # Incremental routes with overflow

@@ -3,7 +3,10 @@
 # ============================================================================
 # Each corner gets a round of its own (ECO_CORNER), for the reason given in
 # repair_hold.tcl. Only new and resized cells move, and only their nets are
-# routed again.
+# routed again. The parasitics come from a session of their own
+# (eco_extract.tcl): wires that this session's extraction had read gave the
+# detailed router non-orthogonal segments on nets at ports and lane pins
+# (DRT-1010).
 
 set corner $::env(ECO_CORNER)
 read_db $::env(ECO_INPUT)
@@ -18,20 +21,11 @@ set ::clock_tree_built 1
 source $::env(TIMING_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-
-# ============================================================================
-# Parasitics of the routed wires
-# ============================================================================
-set spef [file rootname $::env(ECO_OUTPUT)].spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef -corner $corner $spef
+read_spef -corner $corner $::env(ECO_SPEF)
 
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ============================================================================
 # Repair
@@ -43,11 +37,14 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+if {[info exists ::env(BANK_BLOCKAGES_TCL)]} {
+  source $::env(BANK_BLOCKAGES_TCL)
+}
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Cells that kept their master stay where they are during legalization.
 set changed {}
@@ -84,57 +81,26 @@ foreach inst $changed {
     }
   }
 }
-
-# The detailed router reads the stored wires of nets on a port or a lane pin
-# as non-orthogonal (DRT-1010) and stops, so those nets are routed again too.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set boundary [expr {[llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set boundary 1
-      break
-    }
-  }
-  if {$boundary} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
 utl::info FLW 152 "Wires removed from $rerouted nets."
 
 global_route -end_incremental -allow_congestion
-source $::env(FLOW_COMMON)/global_connect.tcl
+global_connect
 
 # ============================================================================
-# Detailed route and fill
+# Detailed route, antennas and fill
 # ============================================================================
-source $::env(PRE_DETAIL_ROUTE_TCL)
-set route_args [list -output_drc [file rootname $::env(ECO_OUTPUT)]_drc.rpt -verbose 1]
-if {[info exists ::env(ECO_ROUTE_END_ITERATION)]} {
-  lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
-}
+set route_args [list -output_drc [file rootname $::env(ECO_OUTPUT)]_drc.rpt -verbose 1 \
+                  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
 detailed_route {*}$route_args
-
-# Antennas are reported only. With the global router's incremental state
-# loaded, repair_antennas reroutes around every remaining overflow, which
-# took over 20 minutes after global route.
+if {[repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)]} {
+  detailed_route {*}$route_args
+}
 check_antennas
 
+if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
+  source $::env(POST_DETAIL_ROUTE_TCL)
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-# ============================================================================
-# Result
-# ============================================================================
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef -corner $corner $spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $::env(ECO_OUTPUT)

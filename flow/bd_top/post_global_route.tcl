@@ -1,0 +1,45 @@
+# ============================================================================
+# post_global_route.tcl  Repair on global-route parasitics, antenna diodes
+# ============================================================================
+# The flow's own repair at this stage (SKIP_INCREMENTAL_REPAIR) would repair
+# hold with both corners loaded, where the gated clocks take the slow
+# corner's latency up to their gates at the fast corner too. Here only slew,
+# capacitance and setup are repaired on the global routes. Hold stays with
+# the sessions after the tree and the rounds on the routed database.
+
+set placement_args [expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : ""}]
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# ============================================================================
+# Slew and capacitance
+# ============================================================================
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement {*}$placement_args
+global_route -end_incremental
+
+# ============================================================================
+# Setup
+# ============================================================================
+estimate_parasitics -global_routing
+repair_timing -setup {*}$::env(GRT_REPAIR_ARGS) -verbose
+global_route -start_incremental
+detailed_placement {*}$placement_args
+global_route -end_incremental
+
+# ============================================================================
+# Antenna diodes
+# ============================================================================
+repair_antennas -iterations $::env(GRT_ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_placement -verbose
+check_antennas
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout

@@ -1,0 +1,28 @@
+# ============================================================================
+# eco_extract.tcl  Parasitics and slack of a routed database, one corner
+# ============================================================================
+# The database is only read here and never written back.
+
+set corner $::env(ECO_CORNER)
+read_db $::env(ECO_INPUT)
+
+define_corners $corner
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $library
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set ::clock_tree_built 1
+source $::env(TIMING_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)
+read_spef -corner $corner $::env(ECO_SPEF)
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
