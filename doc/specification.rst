@@ -367,10 +367,20 @@ every lane faces a feed strip that holds its crossbar register.
 
 Banks are placed in R0 (odd) or MX (even), so that each pair (1, 0), (3, 2),
 (5, 4) and (7, 6) faces its pin edges across one channel with no rows. The
-macros block Metal1 to Metal4, so the bank nets reach the spine through these
-channels. A channel carries about 266 nets of two banks and is sized from its
-track count at about 70 um. An entry strip of about 40 um under bank 0 carries
-the clock trunk and the soft-symbol nets from the SW corner to the spine.
+SRAMs obstruct Metal1 and Metal3 whole and Metal2 and Metal4 in part, and
+routing blockages on Metal4 and Metal5 over each bank keep every bank net
+in its channel until detailed routing ends. A channel carries about 266 nets of two banks east to the spine. With
+the global router's adjustments, Metal3 (0.42 um pitch, half reserved) and
+Metal5 (0.42 um pitch, 15% reserved) give 3.2 horizontal tracks per micron,
+so the nets need about 83 um. The two tie rows at each pin edge take about
+15 um more, and the channel is 110.04 um (109.80 to 110.22 um once the banks
+snap to the track grid). Channels of 70.14 um left 299 global-route
+overflows and 852 detailed-route violations at the bank pin edges, where
+bank nets crossed the banks on Metal4 and Metal5 and shorted against the
+SRAM supply pins and the macro grid (run ``top_pass3``). At 110.04 um both
+counts are 0 (run ``top_pass4``). An entry strip of about 40 um under bank 0
+carries the clock trunk and the soft-symbol nets from the SW corner to the
+spine.
 Channels between lanes are at most 30 um. Signals route on Metal1 to Metal5.
 
 The die follows from the room that the top's logic needs in the spine and
@@ -395,7 +405,7 @@ Die                               3574.08 x       core with 11.34 and 10.08 um
 Feed strips                       141.75 each     what the lanes and their
                                                   channel leave of the core
                                                   height
-Bank column                       1864.20 tall    eight banks, four 70.14 um
+Bank column                       2023.38 tall    eight banks, four 110.04 um
                                                   channels, 40.32 um entry strip
 Spine                             673.76 wide     what the banks and the quad
                                                   leave of the core width
@@ -530,8 +540,17 @@ session with one corner does not see. Buffers added at the fast corner add
 more delay at the slow one, where the second session repairs hold without
 giving up setup slack.
 
+After global routing, slew, capacitance and setup are repaired again on the
+global routes (20% slew and capacitance margins, 0.05 ns setup margin), and
+antenna diodes are placed. Hold is left alone there for the reason above.
+The flow's own repair at that stage is switched off because it repairs hold
+with both corners loaded.
+
 After detailed routing, one repair round for each corner, again fast first,
-extracts the routed wires, repairs slew, capacitance and hold, legalizes only
-the new and resized cells and routes their nets again. On the present layout
-its detailed route does not converge (run ``top_pass3``), so the flow's own
-routed database is the one that the top hands off.
+reads the routed wires' parasitics from a session of its own, repairs slew,
+capacitance, setup and hold, legalizes only the new and resized cells, and
+routes their nets and the clock trunks again. Antenna repair and a further
+route follow where the new wires need diodes. The extraction never shares a
+session with the router, because wires that an extraction had read were
+rejected by the detailed router as non-orthogonal (DRT-1010). The rounds
+write the variant ``eco``, which is the database that the top hands off.

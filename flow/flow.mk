@@ -55,6 +55,7 @@ $(1)-final:
 	$$($(1)_ORFS) cts
 	$$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(1)-hold
 	$$($(1)_ORFS) finish
+	$$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(1)-eco
 
 # Hold repair after the tree, one session for each corner in HOLD_CORNERS,
 # from the tree builder's database into the one that global routing reads.
@@ -76,7 +77,8 @@ $(1)-hold:
 	touch $$($(1)_RESULTS)/4_2_hold.stamp
 
 # Repair rounds on the routed database, one for each corner in ECO_CORNERS,
-# into the variant eco. Each round reads the parasitics that a session of
+# into the variant eco. A level without ECO_CORNERS hands off the flow's own
+# routed database. Each round reads the parasitics that a session of
 # its own extracted from the round before (the flow's 6_final.spef for the
 # first), and that session reports the round's result.
 $(1)_ECO = $$($(1)_WORK)/results/ihp-sg13g2/$(2)/$(ECO_VARIANT)

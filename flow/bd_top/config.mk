@@ -178,7 +178,14 @@ export POST_DETAIL_ROUTE_TCL        = $(TOP_DIR)/post_detail_route.tcl
 # ============================================================================
 # Repair on the routed database
 # ============================================================================
-# Slew, capacitance and hold are repaired once more on the extracted wires,
-# one round for each corner (eco.tcl, make top-eco), into the variant eco.
-export ECO_CORNERS = fast slow
+# Slew, capacitance, setup and hold are repaired once more on the extracted
+# wires, one round for each corner (eco.tcl, make top-eco, part of make
+# top-final), into the variant eco.
+export ECO_CORNERS             = fast slow
 export ECO_ROUTE_END_ITERATION = 10
+
+# A register on a long upper-level clock net had 0.25 ns of clock slew at
+# the slow corner (226 ps at the typical corner against 150 ps), and gets a
+# buffer of its own.
+export CLOCK_SINK_SLEW   = 0.16
+export CLOCK_SINK_BUFFER = sg13g2_buf_4

@@ -102,10 +102,6 @@ foreach inst [$block getInsts] {
 set column [keepout [dict values $banks] $halo $core $min_region]
 set quad   [keepout $lanes $halo $core $min_region]
 
-set row_orient [dict create]
-foreach row [$block getRows] {
-  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
-}
 set row_site   [[lindex [$block getRows] 0] getSite]
 set row_height [$row_site getHeight]
 set site_width [$row_site getWidth]
@@ -132,16 +128,28 @@ dict for {index inst} $banks {
   }
   set y [expr {$origin + $k * $row_height}]
   set count [expr {([$box xMax] - [$core xMin]) / $site_width}]
+
+  # The tie row turns its PWell half to the bank. With the NWell half there,
+  # the cells' NWell came 0.83 um from the NWell of the SRAM's edge fill
+  # cells, against the 1.8 um of NW.b1.
+  if {[$inst getOrient] eq "MX"} {
+    set tie_orient   R0
+    set outer_orient MX
+    set outer [expr {$y + $row_height}]
+  } else {
+    set tie_orient   MX
+    set outer_orient R0
+    set outer [expr {$y - $row_height}]
+  }
   odb::dbRow_create $block TIE_ROW_$index $row_site [$core xMin] $y \
-    [dict get $row_orient $y] HORIZONTAL $count $site_width
-  dict set tie_rows $index [list $y [$core xMin]]
+    $tie_orient HORIZONTAL $count $site_width
+  dict set tie_rows $index [list $y [$core xMin] $tie_orient]
 
   # A second row, further into the channel, takes the hold buffers and
   # antenna diodes of the SRAM inputs, which found no room beside the tie
   # cells and stopped legalization after antenna repair.
-  set outer [expr {[$inst getOrient] eq "MX" ? $y + $row_height : $y - $row_height}]
   odb::dbRow_create $block TIE_ROW_${index}_OUTER $row_site [$core xMin] $outer \
-    [dict get $row_orient $outer] HORIZONTAL $count $site_width
+    $outer_orient HORIZONTAL $count $site_width
   lappend spare_ys $outer
 }
 
@@ -175,7 +183,7 @@ foreach inst [$block getInsts] {
 set tie_total 0
 set placed [dict create]
 dict for {index ties} $wanted {
-  lassign [dict get $tie_rows $index] y row_x
+  lassign [dict get $tie_rows $index] y row_x tie_orient
   set next_free $row_x
   foreach tie [lsort -integer -index 0 $ties] {
     lassign $tie pin_x inst
@@ -186,7 +194,7 @@ dict for {index ties} $wanted {
     set width [[$inst getMaster] getWidth]
     set x [expr {$row_x + (($pin_x - $width / 2 - $row_x) / $site_width) * $site_width}]
     set x [expr {max($x, $next_free)}]
-    $inst setOrient [dict get $row_orient $y]
+    $inst setOrient $tie_orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     set next_free [expr {$x + $width}]

@@ -43,6 +43,24 @@ if {[info exists ::env(BANK_BLOCKAGES_TCL)]} {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# The resizer leaves clock nets alone. A register that the tree builder left
+# on a long upper-level clock net gets a buffer of its own beside it when
+# its clock slew at this corner is over CLOCK_SINK_SLEW.
+set sink_buffers 0
+if {[info exists ::env(CLOCK_SINK_SLEW)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::env(CLOCK_SINK_SLEW)} {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_SINK_BUFFER) \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_sink
+    incr sink_buffers
+  }
+}
+utl::info FLW 153 "Clock sink buffers at $corner: $sink_buffers."
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
@@ -79,6 +97,16 @@ foreach inst $changed {
       odb::dbWire_destroy $wire
       incr rerouted
     }
+  }
+}
+# The clock trunks keep a non-default rule. A round whose router ripped up
+# a trunk that it had read from the database stopped on it
+# (DRT-0206, checkConnectivity), so trunks are routed again from their
+# guides in every round.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
 utl::info FLW 152 "Wires removed from $rerouted nets."
