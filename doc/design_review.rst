@@ -46,15 +46,16 @@ R6    K fixed at 48 loses every other        serious   K from the payload size o
       DCI size (K = 39 to 48).                         candidate; every lane unit works
                                                        on K.
 R7    50 um bank channels cannot carry       serious   Channels about 70 um with no        global-route trial of
-      266 nets; 40 um failed global                    rows, an entry strip under bank     the bank column
-      route.                                           0, feed strips of about 90 um.
-R8    Divider flops clocked early spread     serious   Clock gates in the ``clk_vit``      skew script on the
-      ``clk_vit`` skew by 1.3 ns.                      tree, enabled by a phase counter.   routed top (open)
+      266 nets; 40 um failed global                    rows, an entry strip under bank     the bank column; runs
+      route.                                           0, feed strips of about 90 um.      ``top_pass3`` (70.14 um,
+                                                       Widened to 110.04 um, with Metal4   overflow) and
+                                                       and Metal5 blocked over the banks.  ``top_pass4`` (clean)
+R8    Divider flops clocked early spread     serious   Clock gates in the ``clk_vit``      flat timing of the
+      ``clk_vit`` skew by 1.3 ns.                      tree, enabled by a phase counter.   routed top
 R9    A DCI packet stays open across         minor     Every record carries its            ``reset_core_even``
       ``rst_n``.                                       boundary's subframe tag.
-R10   Insertion delay estimate mis-added.    minor     Estimate rebuilt from Liberty       insertion-delay script
-                                                                                           (open)
-                                                       delays (3.2 ns against 5.1 ns).
+R10   Insertion delay estimate mis-added.    minor     Estimate rebuilt from Liberty       flat timing of the
+                                                       delays (3.2 ns against 5.1 ns).     routed top
 R11   Top utilization cannot follow the      minor     Utilization defined on the          utilization script
       lane's aspect.                                   placeable core; shortfall listed
                                                        with its cause.

@@ -76,7 +76,7 @@ $(1)-hold:
 	cp $$$$input $$($(1)_RESULTS)/4_cts.odb && \
 	touch $$($(1)_RESULTS)/4_2_hold.stamp
 
-# Repair rounds on the routed database, one for each corner in ECO_CORNERS,
+# Repair rounds on the routed database, one for each entry of ECO_CORNERS,
 # into the variant eco. A level without ECO_CORNERS hands off the flow's own
 # routed database. Each round reads the parasitics that a session of
 # its own extracted from the round before (the flow's 6_final.spef for the
@@ -92,13 +92,16 @@ $(1)-eco:
 	mkdir -p $$($(1)_ECO) $$($(1)_ECO_LOGS) $$($(1)_WORK)/reports/ihp-sg13g2/$(2)/$(ECO_VARIANT) && \
 	input=$$($(1)_RESULTS)/6_final.odb && \
 	spef=$$($(1)_RESULTS)/6_final.spef && \
+	round=0 && \
 	for corner in $$$$ECO_CORNERS; do \
-	  output=$$($(1)_ECO)/6_eco_$$$$corner.odb; \
+	  round=$$$$((round + 1)); \
+	  name=6_eco_$$$${round}_$$$$corner; \
+	  output=$$($(1)_ECO)/$$$$name.odb; \
 	  ECO_CORNER=$$$$corner ECO_INPUT=$$$$input ECO_SPEF=$$$$spef ECO_OUTPUT=$$$$output \
-	    $$($(1)_RUN) $(FLOW_DIR)/common/eco.tcl > $$($(1)_ECO_LOGS)/6_eco_$$$$corner.log 2>&1 || exit 1; \
-	  spef=$$($(1)_ECO)/6_eco_$$$$corner.spef; \
+	    $$($(1)_RUN) $(FLOW_DIR)/common/eco.tcl > $$($(1)_ECO_LOGS)/$$$$name.log 2>&1 || exit 1; \
+	  spef=$$($(1)_ECO)/$$$$name.spef; \
 	  ECO_CORNER=$$$$corner ECO_INPUT=$$$$output ECO_SPEF=$$$$spef \
-	    $$($(1)_RUN) $(FLOW_DIR)/common/eco_extract.tcl > $$($(1)_ECO_LOGS)/6_eco_$$$${corner}_extract.log 2>&1 || exit 1; \
+	    $$($(1)_RUN) $(FLOW_DIR)/common/eco_extract.tcl > $$($(1)_ECO_LOGS)/$$$${name}_extract.log 2>&1 || exit 1; \
 	  input=$$$$output; \
 	done && \
 	cp $$$$input $$($(1)_ECO)/6_1_fill.odb && \

@@ -179,9 +179,11 @@ export POST_DETAIL_ROUTE_TCL        = $(TOP_DIR)/post_detail_route.tcl
 # Repair on the routed database
 # ============================================================================
 # Slew, capacitance, setup and hold are repaired once more on the extracted
-# wires, one round for each corner (eco.tcl, make top-eco, part of make
-# top-final), into the variant eco.
-export ECO_CORNERS             = fast slow
+# wires, one round for each corner in turn (eco.tcl, make top-eco, part of
+# make top-final), into the variant eco.
+# A second slow round takes up the slews of the nets that the first one
+# routed again (10 pins over the limit after it in trial p4a).
+export ECO_CORNERS             = fast slow slow
 export ECO_ROUTE_END_ITERATION = 10
 
 # A register on a long upper-level clock net had 0.25 ns of clock slew at

@@ -96,8 +96,8 @@ The test command, which CI runs through `.ci/run`, is `make ci`.
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make lane-final`, `make lane-abstract` | lane to GDS, then its LEF and one Liberty view per corner |
 | `make top-place`, `make top-check` | top through placement with the lane's views, and its floorplan and scan check |
-| `make top-final` | top to GDS with the lane's views, with hold repaired after the tree in one session per corner (`make top-hold`) |
-| `make top-eco` | repair rounds on the top's routed database, one per corner (does not converge yet, see `signoff/pending`) |
+| `make top-final` | top to GDS with the lane's views, with hold repaired after the tree in one session per corner (`make top-hold`), then the repair rounds on the routed database (`make top-eco`) |
+| `make top-eco` | repair rounds on the top's routed database, one per corner, into the variant `eco` that the top hands off |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and the project's own checks, with one verdict; it takes hours and runs outside CI |
 | `make flat-timing`, `make flat-timing-negative` | flat timing of the top with its four lanes in both modes at both corners, the clock insertion, skew and crossing report, and their negative tests |
 | `make self-tests` | the four-state check and its negative test |
