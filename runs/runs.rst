@@ -8,7 +8,9 @@ Mahonia-BD Runs
 
 Each run that decided something has a record beside this table. Slacks are
 at the slow corner for setup and the worst corner for hold, in ns. Area is the
-standard-cell area without fill, in um2. The last column says whether the
+standard-cell area without fill, in um2. DRC counts the detailed router's
+violations up to ``top_pass3`` and the kit deck's markers from ``top_pass4``
+on, where the router ends with none. The last column says whether the
 figures come from the flow's own reports, from ``signoff``, or from a
 session of the project's own that reads one corner at a time with the
 sign-off modes' constraints and placement parasitics (estimate).
@@ -27,4 +29,6 @@ Run                     Level    Stage reached  WNS     TNS     Hold    Overflow
 ``top_pass2``           bd_top   GDS            +0.40   0.00    -0.46   18,911    20,971  n/a      estimate
 ``top_floorplan2``      bd_top   global route   n/a     n/a     n/a     1,139     n/a     n/a      flow
 ``top_pass3``           bd_top   GDS            -1.95   -245.4  -0.073  299       852     828,261  sign-off
+``top_pass4`` (p4a)     bd_top   GDS            -0.039  -0.084  -0.382  0         1       835,070  sign-off
+``top_pass4`` (rounds)  bd_top   repair rounds  +0.268  0.00    +0.035  0         n/a     845,020  sign-off
 ======================  =======  =============  ======  ======  ======  ========  ======  =======  ========

@@ -169,4 +169,27 @@ now gives each register whose clock slew at its corner is over 0.16 ns a
 buffer of its own beside it (``CLOCK_SINK_SLEW``); on ``p4a`` the slew
 became 0.04 ns and that register's hold slack stayed at +0.58 ns.
 
+Sign-off after the repair rounds
+================================
+
+``signoff run`` on the database of the two rounds (``-D stage=p4a_eco``,
+the same checks, 5 jobs, 14 minutes)::
+
+  figures: ... cell_area_um2=8.4502e+05 wire_length_um=4.8085e+06
+  power_mw=245.06 period_ns=7.2338 setup_slack_ns=0.26756
+  hold_slack_ns=0.035168 ...
+  SIGNOFF FAIL bd_top (not signed off): 12 passed; failed: routing,
+  antenna, lvs, slack, clocks; open: electrical
+
+Routing, antenna, LVS, slack and clocks passed every item and failed only
+on their pending rows. Setup is +0.268 ns and hold +0.035 ns in both modes
+at every corner. Electrical is left with 42 slew and 41 capacitance misses
+at the slow corner (worst 3.27 ns against 2.507 at ``_75076_/A2``, and 417
+fF against 300 at ``wire26973/X``), 1 slew and 11 capacitance misses at
+the typical corner and 2 capacitance misses at the fast one. The worst of
+them are routed much longer than the repair's estimate: ``_75074_`` drives
+0.44 pF over a pin distance of 283 um, so the repair, which buffers along
+the pin tree, finds nothing to do there. The next pass adds a second slow
+round (``ECO_CORNERS = fast slow slow``).
+
 .. image:: top_pass4.png

@@ -9,10 +9,10 @@ patience = 4
 # clk_acc and clk_fe are gated from clk_vit at a fixed phase.
 related_clocks = [["clk_vit", "clk_acc", "clk_fe"]]
 
-# The hand-off database is the flow's own routed one (base); -D stage=eco
-# reads the repair rounds' database instead.
+# The hand-off database is the one of the repair rounds on the routed
+# database (eco); -D stage=base reads the flow's own routed one instead.
 [vars]
-stage = "base"
+stage = "eco"
 
 [files]
 synth = "build/flow/bd_top/results/ihp-sg13g2/bd_top/base/1_2_yosys.v"

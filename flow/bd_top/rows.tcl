@@ -102,6 +102,10 @@ foreach inst [$block getInsts] {
 set column [keepout [dict values $banks] $halo $core $min_region]
 set quad   [keepout $lanes $halo $core $min_region]
 
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
 set row_site   [[lindex [$block getRows] 0] getSite]
 set row_height [$row_site getHeight]
 set site_width [$row_site getWidth]
@@ -126,30 +130,33 @@ dict for {index inst} $banks {
   } else {
     set k [expr {([$box yMin] - $gap - $origin) / $row_height - 1}]
   }
-  set y [expr {$origin + $k * $row_height}]
-  set count [expr {([$box xMax] - [$core xMin]) / $site_width}]
 
-  # The tie row turns its PWell half to the bank. With the NWell half there,
-  # the cells' NWell came 0.83 um from the NWell of the SRAM's edge fill
-  # cells, against the 1.8 um of NW.b1.
+  # The tie row must turn its PWell half to the bank. With the NWell half
+  # there, the cells' NWell came 0.83 um from the NWell of the SRAM's edge
+  # fill cells, against the 1.8 um of NW.b1. Rows keep the grid's
+  # orientation, so that their rails carry the same nets as the spine's.
   if {[$inst getOrient] eq "MX"} {
-    set tie_orient   R0
-    set outer_orient MX
-    set outer [expr {$y + $row_height}]
+    set wanted R0
+    set step 1
   } else {
-    set tie_orient   MX
-    set outer_orient R0
-    set outer [expr {$y - $row_height}]
+    set wanted MX
+    set step -1
   }
+  set y [expr {$origin + $k * $row_height}]
+  if {[dict get $row_orient $y] ne $wanted} {
+    set y [expr {$y + $step * $row_height}]
+  }
+  set outer [expr {$y + $step * $row_height}]
+  set count [expr {([$box xMax] - [$core xMin]) / $site_width}]
   odb::dbRow_create $block TIE_ROW_$index $row_site [$core xMin] $y \
-    $tie_orient HORIZONTAL $count $site_width
-  dict set tie_rows $index [list $y [$core xMin] $tie_orient]
+    $wanted HORIZONTAL $count $site_width
+  dict set tie_rows $index [list $y [$core xMin] $wanted]
 
   # A second row, further into the channel, takes the hold buffers and
   # antenna diodes of the SRAM inputs, which found no room beside the tie
   # cells and stopped legalization after antenna repair.
   odb::dbRow_create $block TIE_ROW_${index}_OUTER $row_site [$core xMin] $outer \
-    $outer_orient HORIZONTAL $count $site_width
+    [dict get $row_orient $outer] HORIZONTAL $count $site_width
   lappend spare_ys $outer
 }
 

@@ -21,10 +21,6 @@ set ::clock_tree_built 1
 source $::env(TIMING_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-
-# Nets that the repair makes or changes get placement estimates; every
-# other net keeps its extracted parasitics.
-estimate_parasitics -placement
 read_spef -corner $corner $::env(ECO_SPEF)
 
 report_worst_slack -max
