@@ -45,15 +45,17 @@ global_route -start_incremental
 
 # The resizer leaves clock nets alone. A register that the tree builder left
 # on a long upper-level clock net gets a buffer of its own beside it when
-# its clock slew at this corner is over CLOCK_SINK_SLEW.
+# its clock slew at this corner is over CLOCK_SINK_SLEW. Macros and lanes
+# keep the branches that the tree balanced for them.
 set sink_buffers 0
 if {[info exists ::env(CLOCK_SINK_SLEW)]} {
   set dbu [$block getDbUnitsPerMicron]
   foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $::env(CLOCK_SINK_SLEW)} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [get_property $pin slew_max] <= $::env(CLOCK_SINK_SLEW)} {
       continue
     }
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lassign [$inst getLocation] x y
     insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_SINK_BUFFER) \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_sink
     incr sink_buffers
