@@ -546,10 +546,11 @@ antenna diodes are placed. Hold is left alone there for the reason above.
 The flow's own repair at that stage is switched off because it repairs hold
 with both corners loaded.
 
-After detailed routing, one repair round for each corner, again fast first,
-reads the routed wires' parasitics from a session of its own, repairs slew,
-capacitance, setup and hold, legalizes only the new and resized cells, and
-routes their nets and the clock trunks again. Antenna repair and a further
+After detailed routing, three repair rounds (fast, slow, slow) each read
+the routed wires' parasitics from a session of their own, repair slew,
+capacitance, setup and hold, give a standard-cell register whose clock slew
+is over 0.16 ns a clock buffer of its own, legalize only the new and
+resized cells, and route their nets and the clock trunks again. Antenna repair and a further
 route follow where the new wires need diodes. The extraction never shares a
 session with the router, because wires that an extraction had read were
 rejected by the detailed router as non-orthogonal (DRT-1010). The rounds

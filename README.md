@@ -8,62 +8,67 @@ decode lanes (`bd_lane`), each with a tail-biting Viterbi decoder, a 256x64
 survivor SRAM and a CRC check against four RNTIs. Matching DCIs leave on an
 AXI4-Stream port, and the configuration sits behind APB3.
 
-![bd_top after detailed routing (run top_pass3): the bank column in the west, the spine, and the lane quad in the east with the survivor SRAMs along the channel between its rows; power straps hidden](runs/top_pass3.png)
+![bd_top after the repair rounds (run top_pass5): the bank column in the west with its channels, the spine, and the lane quad in the east with the survivor SRAMs along the channel between its rows; power straps hidden](runs/top_pass5.png)
 
 The design is **not signed off**. The lane (`bd_lane`) has been taken to
 GDS and passes its sign-off run (`SIGNOFF PASS`, 29 checks, run
-`lane_full2`). The top level (`bd_top`) has been routed to GDS with the
-lane's views on a die widened for its logic (run `top_pass3`): placement,
-its clock tree (trunks from the SW corner, the clock centre in the spine,
-placed lane branches and aligned branch delays), hold repair one corner at
-a time, global routing with 299 overflow and a detailed route that leaves
-852 violations along the bank pin edges. Its sign-off run passes the
-function, logic, power and IR-drop checks; routing, antennas, LVS, slack,
-clocks and electrical limits are open. Every open item stands in
-`signoff/pending`.
+`lane_full2`). The top level (`bd_top`) is built by `make top-final`: the
+flow to GDS with the lane's views, then three repair rounds on the routed
+database (fast, slow, slow), whose database (`eco`) is the one handed off
+(run `top_pass5`). Global and detailed routing end without overflow or
+violation, and its sign-off run passes routing, antennas, the grid, DRC so
+far as it has run (see below) and the function and logic checks. Slack and
+the electrical limits are open: the last repair round left 4 setup
+endpoints at -1.08 ns behind one net that it could not buffer, small hold
+misses, and 61 slew and 35 capacitance misses on nets routed far longer
+than the repair's estimate. Flat timing puts the clock insertion delay at
+5.680 ns against 5.1 and the skew within `clk_acc` at 0.875 ns against 0.7.
+In the trial before it (run `top_pass4`) the same repair rounds passed
+every slack and clock item. Every open item stands in `signoff/pending`.
 
 The RTL is frozen at commit `d98f97b`, which registers each lane's
 `lane_idle` in the scheduler, the one change that the top's first pass
 (run `top_pass2`) called for. The die is 3574.08 x 2233.98 um (7.98 mm2,
-1.600:1), derived in section 7.2 of the specification.
+1.600:1), derived in section 7.2 of the specification, with bank channels
+of 110.04 um.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
 figure, with the run that measured it (records in `runs/`) and the commit
-whose sources the run used. Top figures after the clock tree are placement
-estimates read one corner at a time with the sign-off mode constraints.
+whose sources the run used.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Clock, lane | 7.234 ns, slow corner, 5% OCV | setup slack +0.215 ns, hold +0.031 ns (sign-off) | `lane_full2`, 9a6e28d |
-| Clock, top, setup | 7.234 ns, slow corner, 5% OCV | -1.95 ns on 288 scheduler endpoints, through slews that no repair on the routed wires has buffered yet (sign-off); +0.21 ns after hold repair, estimate | `top_pass3`, 25ef4b5 |
-| Clock, top, hold | 0 ns, every corner | -0.009 ns (slow), -0.047 ns (typical), -0.073 ns (fast) on at most 14 bank SRAM data pins (sign-off) | `top_pass3`, 25ef4b5 |
-| Global route, top | no overflow | 299 overflow along the bank pin edges, 5.89 m of wire | `top_pass3`, 25ef4b5 |
-| Detailed route, top | no violation | 852 violations along the bank pin edges after 17 iterations; sign-off: 226 shorts, 462 antenna nets, 2 LVS shorts, 141 DRC markers | `top_pass3`, 25ef4b5 |
-| Port skew, top | 0.5 to 1.2 ns by clock | at most 0.585 ns (sign-off, every port clock within its limit) | `top_pass3`, 25ef4b5 |
+| Clock, top, setup | 7.234 ns, slow corner, 5% OCV | -1.08 ns at 4 endpoints through one net of 773 fF (sign-off); +0.268 ns in trial `top_pass4` | `top_pass5`, 2a796e4 |
+| Clock, top, hold | 0 ns, every corner | -0.025 ns at one SRAM data pin (func, fast), -0.227 ns from one soft-symbol input (shift, slow) (sign-off); +0.035 ns in trial `top_pass4` | `top_pass5`, 2a796e4 |
+| Global route, top | no overflow | 0 overflow, 5.84 m of wire | `top_pass5`, 8357de1 |
+| Detailed route, top | no violation | 0 violations at the 6th iteration; sign-off routing and antenna clean | `top_pass5`, 2a796e4 |
+| DRC, top | no marker | 0 markers on the flow's database (`base`) | `top_pass5`, 8357de1 |
 | Throughput, 48 aggregation-24 decodes | 13,824 clk_vit cycles | 11,716 cycles (sign-off goal) | `top_pass3`, d03ef07 |
 | Lane utilization | 52% | 52.0% of the rows (flow) | `lane_full2`, 9a6e28d |
-| Top utilization | 50% | 27.7% of the rows, 30.2% with repair and tree cells (open) | `top_pass3`, 25ef4b5 |
-| Outline | 1.6:1 | 3574.08 x 2233.98 um, 7.98 mm2 (1.5999:1) | `top_pass3`, 25ef4b5 |
-| Channels between lanes | at most 30 um | 20.16 um | `top_pass3`, 25ef4b5 |
-| Insertion delay | 5.1 ns | 5.037 ns flat, slow corner (lane alone 1.21 ns) | `top_pass3`, 25ef4b5 |
-| Skew in a domain | 0.7 ns | 0.581 ns flat, slow corner (lane alone 0.15 ns) | `top_pass3`, 25ef4b5 |
-| Skew at crossings | 0.8 ns | 0.430 ns flat, slow corner | `top_pass3`, 25ef4b5 |
-| Flat timing | no negative slack | setup -2.42 ns, hold -0.022 ns (slow) and -0.099 ns (fast) | `top_pass3`, 25ef4b5 |
-| Static IR drop | 1.5% per level | top 0.16%, lane 0.13% (sign-off) | `top_pass3`, `lane_full2` |
-| Power | none | top 245.8 mW on the top bench workload, lanes and SRAMs 199.6 mW of it; lane 48.9 mW on its own bench (sign-off) | `top_pass3`, `lane_full2` |
+| Top utilization | 50% | 29.6% of the rows, 32.5% with repair and tree cells (open) | `top_pass5`, 8357de1 |
+| Outline | 1.6:1 | 3574.08 x 2233.98 um, 7.98 mm2 (1.5999:1) | `top_pass5`, 8357de1 |
+| Channels between lanes | at most 30 um | 20.16 um | `top_pass5`, 8357de1 |
+| Insertion delay | 5.1 ns | 5.680 ns flat, slow corner (open; 5.037 ns in `top_pass3`; lane alone 1.21 ns) | `top_pass5`, 2a796e4 |
+| Skew in a domain | 0.7 ns | 0.875 ns in `clk_acc` flat, slow corner (open; 0.581 ns in `top_pass3`) | `top_pass5`, 2a796e4 |
+| Skew at crossings | 0.8 ns | 0.766 ns flat, slow corner | `top_pass5`, 2a796e4 |
+| Flat timing | no negative slack | setup -1.19 ns (func, slow), hold -0.045 ns (func, fast), -0.394 ns (shift, slow) | `top_pass5`, 2a796e4 |
+| Static IR drop | 1.5% per level | top 0.15%, lane 0.13% (sign-off) | `top_pass5`, `lane_full2` |
+| Power | none | top 245.1 mW on the top bench workload (sign-off, trial `top_pass4`); lane 48.9 mW on its own bench | `top_pass4`, `lane_full2` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `top_pass3`, d03ef07 |
 | Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `top_pass3`, d03ef07 |
 
-The top's sign-off run (`top_pass3`, every check but DRC) passed lock,
-design, bench, coverage, mutants, size, structure, crossings, placement,
-macros, grid, corners, parasitics, sdc, constrained, exceptions and levels.
-Gatesim, equiv, rtl, power, ir and goals passed every item and failed only
-on their pending rows of the first pass, which are now removed. Routing,
-antenna, LVS, slack, clocks and electrical are open with the figures above.
-DRC, run on its own, left 141 markers of 7 rules in the bank column. The
-top has no row in `runs/signoff.csv` yet.
+The top's sign-off run on the hand-off database (`top_pass5`) passed lock,
+design, size, structure, placement, grid, crossings, equiv, parasitics,
+corners, bench, macros, exceptions, constrained, sdc, coverage, power, ir,
+rtl, gatesim and mutants. Antenna, clocks, routing and LVS passed every
+item and failed only on their pending rows of the third pass, which are now
+removed. Slack and electrical are open with the figures above. Its DRC had
+not finished when these figures were written; DRC of the flow's own
+database before the repair rounds found no marker. The top has no row in
+`runs/signoff.csv` yet.
 
 ## Layout of the repository
 
