@@ -16,8 +16,8 @@ GDS and passes its sign-off run (`SIGNOFF PASS`, 29 checks, run
 flow to GDS with the lane's views, then three repair rounds on the routed
 database (fast, slow, slow), whose database (`eco`) is the one handed off
 (run `top_pass5`). Global and detailed routing end without overflow or
-violation, and its sign-off run passes routing, antennas, the grid, DRC so
-far as it has run (see below) and the function and logic checks. Slack and
+violation, and its sign-off run found routing, antennas, clocks, LVS, the
+grid and the function and logic checks clean (see below). Slack and
 the electrical limits are open: the last repair round left 4 setup
 endpoints at -1.08 ns behind one net that it could not buffer, small hold
 misses, and 61 slew and 35 capacitance misses on nets routed far longer
