@@ -32,5 +32,5 @@ Run                     Level    Stage reached  WNS     TNS     Hold    Overflow
 ``top_pass4`` (p4a)     bd_top   GDS            -0.039  -0.084  -0.382  0         1       835,070  sign-off
 ``top_pass4`` (rounds)  bd_top   repair rounds  +0.268  0.00    +0.035  0         n/a     845,020  sign-off
 ``top_pass5`` (base)    bd_top   GDS            n/a     n/a     n/a     0         0       n/a      sign-off
-``top_pass5`` (eco)     bd_top   repair rounds  -1.082  -3.052  -0.227  0         n/a     n/a      sign-off
+``top_pass5`` (eco)     bd_top   repair rounds  -1.082  -3.052  -0.227  0         0       840,470  sign-off
 ======================  =======  =============  ======  ======  ======  ========  ======  =======  ========

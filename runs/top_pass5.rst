@@ -87,12 +87,15 @@ Sign-off
   parasitics, corners, bench, macros, exceptions, constrained, sdc,
   coverage, power, ir, rtl, gatesim, mutants
   OPEN electrical, slack
-  FAIL antenna, clocks, routing, lvs (each only on its pending row of
-  top_pass3, now removed)
+  SIGNOFF FAIL bd_top (not signed off): 23 passed; failed: routing,
+  antenna, drc, lvs, clocks; open: slack, electrical, record
+  figures: ... cell_area_um2=8.4047e+05 wire_length_um=4.8479e+06
+  power_mw=240.94 setup_slack_ns=-1.0824 hold_slack_ns=-0.22738 ...
 
-Antenna, clocks, routing and LVS passed every item. Setup, hold and the
-electrical limits are open with the figures below. The run's DRC, and the
-checks that follow it, had not finished when this record was written.
+Routing, antenna, DRC (50 minutes, no marker), LVS and clocks passed every
+item and failed only on their pending rows of ``top_pass3``, now removed.
+Setup, hold and the electrical limits are open with the figures below, and
+record because ``runs/signoff.csv`` holds no row for the top.
 
 DRC of the flow's own database (``-D stage=base``, ``--only drc``, 5 jobs,
 44 minutes) found no marker: the tie rows cleared NW.b1.

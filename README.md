@@ -45,7 +45,7 @@ whose sources the run used.
 | Clock, top, hold | 0 ns, every corner | -0.025 ns at one SRAM data pin (func, fast), -0.227 ns from one soft-symbol input (shift, slow) (sign-off); +0.035 ns in trial `top_pass4` | `top_pass5`, 2a796e4 |
 | Global route, top | no overflow | 0 overflow, 5.84 m of wire | `top_pass5`, 8357de1 |
 | Detailed route, top | no violation | 0 violations at the 6th iteration; sign-off routing and antenna clean | `top_pass5`, 2a796e4 |
-| DRC, top | no marker | 0 markers on the flow's database (`base`) | `top_pass5`, 8357de1 |
+| DRC, top | no marker | 0 markers on the hand-off GDS (`eco`) and on the flow's own (`base`) | `top_pass5`, 2a796e4 |
 | Throughput, 48 aggregation-24 decodes | 13,824 clk_vit cycles | 11,716 cycles (sign-off goal) | `top_pass3`, d03ef07 |
 | Lane utilization | 52% | 52.0% of the rows (flow) | `lane_full2`, 9a6e28d |
 | Top utilization | 50% | 29.6% of the rows, 32.5% with repair and tree cells (open) | `top_pass5`, 8357de1 |
@@ -56,7 +56,7 @@ whose sources the run used.
 | Skew at crossings | 0.8 ns | 0.766 ns flat, slow corner | `top_pass5`, 2a796e4 |
 | Flat timing | no negative slack | setup -1.19 ns (func, slow), hold -0.045 ns (func, fast), -0.394 ns (shift, slow) | `top_pass5`, 2a796e4 |
 | Static IR drop | 1.5% per level | top 0.15%, lane 0.13% (sign-off) | `top_pass5`, `lane_full2` |
-| Power | none | top 245.1 mW on the top bench workload (sign-off, trial `top_pass4`); lane 48.9 mW on its own bench | `top_pass4`, `lane_full2` |
+| Power | none | top 240.9 mW on the top bench workload (sign-off); lane 48.9 mW on its own bench | `top_pass5`, `lane_full2` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `top_pass3`, d03ef07 |
 | Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `top_pass3`, d03ef07 |
 
@@ -65,9 +65,9 @@ design, size, structure, placement, grid, crossings, equiv, parasitics,
 corners, bench, macros, exceptions, constrained, sdc, coverage, power, ir,
 rtl, gatesim and mutants. Antenna, clocks, routing and LVS passed every
 item and failed only on their pending rows of the third pass, which are now
-removed. Slack and electrical are open with the figures above. Its DRC had
-not finished when these figures were written; DRC of the flow's own
-database before the repair rounds found no marker. The top has no row in
+removed. DRC failed only on its pending row too: the kit's deck found no marker
+on the hand-off GDS (50 minutes). Slack and electrical are open with the
+figures above, and record because the top has no row in
 `runs/signoff.csv` yet.
 
 ## Layout of the repository
