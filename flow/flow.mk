@@ -76,8 +76,8 @@ $(1)-hold:
 	cp $$$$input $$($(1)_RESULTS)/4_cts.odb && \
 	touch $$($(1)_RESULTS)/4_2_hold.stamp
 
-# Repair rounds on the routed database, one for each entry of ECO_CORNERS,
-# into the variant eco. A level without ECO_CORNERS hands off the flow's own
+# Repair rounds on the routed database, one for each entry of ECO_ROUNDS,
+# into the variant eco. A level without ECO_ROUNDS hands off the flow's own
 # routed database. Each round reads the parasitics that a session of
 # its own extracted from the round before (the flow's 6_final.spef for the
 # first), and that session reports the round's result.
@@ -86,21 +86,21 @@ $(1)_ECO_LOGS = $$($(1)_WORK)/logs/ihp-sg13g2/$(2)/$(ECO_VARIANT)
 .PHONY: $(1)-eco
 $(1)-eco:
 	$$($(1)_ENV) && \
-	if [ -z "$$$${ECO_CORNERS:-}" ] || [ $$($(1)_ECO)/6_final.gds -nt $$($(1)_RESULTS)/6_final.odb ]; then \
+	if [ -z "$$$${ECO_ROUNDS:-}" ] || [ $$($(1)_ECO)/6_final.gds -nt $$($(1)_RESULTS)/6_final.odb ]; then \
 	  exit 0; \
 	fi && \
 	mkdir -p $$($(1)_ECO) $$($(1)_ECO_LOGS) $$($(1)_WORK)/reports/ihp-sg13g2/$(2)/$(ECO_VARIANT) && \
 	input=$$($(1)_RESULTS)/6_final.odb && \
 	spef=$$($(1)_RESULTS)/6_final.spef && \
 	round=0 && \
-	for corner in $$$$ECO_CORNERS; do \
+	for step in $$$$ECO_ROUNDS; do \
 	  round=$$$$((round + 1)); \
-	  name=6_eco_$$$${round}_$$$$corner; \
+	  name=6_eco_$$$${round}_$$$$step; \
 	  output=$$($(1)_ECO)/$$$$name.odb; \
-	  ECO_CORNER=$$$$corner ECO_INPUT=$$$$input ECO_SPEF=$$$$spef ECO_OUTPUT=$$$$output \
+	  ECO_ROUND=$$$$step ECO_INPUT=$$$$input ECO_SPEF=$$$$spef ECO_OUTPUT=$$$$output \
 	    $$($(1)_RUN) $(FLOW_DIR)/common/eco.tcl > $$($(1)_ECO_LOGS)/$$$$name.log 2>&1 || exit 1; \
 	  spef=$$($(1)_ECO)/$$$$name.spef; \
-	  ECO_CORNER=$$$$corner ECO_INPUT=$$$$output ECO_SPEF=$$$$spef \
+	  ECO_ROUND=$$$$step ECO_INPUT=$$$$output ECO_SPEF=$$$$spef \
 	    $$($(1)_RUN) $(FLOW_DIR)/common/eco_extract.tcl > $$($(1)_ECO_LOGS)/$$$${name}_extract.log 2>&1 || exit 1; \
 	  input=$$$$output; \
 	done && \

@@ -68,3 +68,37 @@ proc build_chain {tag source_net loads points master rule} {
   return $index
 }
 
+# ============================================================================
+# Clock arrivals
+# ============================================================================
+
+proc median_arrival {pins offset} {
+  set values {}
+  foreach pin $pins {
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  set values [lsort -real $values]
+  return [expr {[lindex $values [expr {[llength $values] / 2}]] + $offset}]
+}
+
+# Buffers ahead of the loads, then ahead of each new buffer, until the
+# group's median arrival is within the tolerance of the target or one more
+# buffer would overshoot it by more than it gains.
+proc delay_group {tag pins offset target loads {prefix clock_delay}} {
+  set arrival [median_arrival $pins $offset]
+  set step    0.0
+  set count   0
+  while {$target - $arrival > max($step / 2, $::env(CLOCK_BALANCE_TOLERANCE))} {
+    set buffer [insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -load_pins $loads \
+      -buffer_name "${prefix}_${tag}_$count" -net_name "${prefix}_${tag}_$count"]
+    set loads [get_pins "[get_full_name $buffer]/A"]
+    set previous $arrival
+    set arrival  [median_arrival $pins $offset]
+    set step     [expr {$arrival - $previous}]
+    incr count
+    if {$count > $::env(CLOCK_BALANCE_LIMIT)} {
+      utl::error FLW 151 "Group $tag needs more than $::env(CLOCK_BALANCE_LIMIT) delay buffers."
+    }
+  }
+  utl::info FLW 152 "Group $tag: $count delay buffers, arrival [format %.3f $arrival] ns against [format %.3f $target] ns."
+}

@@ -127,6 +127,7 @@ export CTS_BUF_DISTANCE     = 300
 export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                               -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
 export CLOCK_BALANCE_TCL       = $(TOP_DIR)/balance_clock.tcl
+export CLOCK_ALIGN_TCL         = $(TOP_DIR)/align_clock.tcl
 export CLOCK_BALANCE_BUFFER    = sg13g2_buf_4
 export CLOCK_BALANCE_LIMIT     = 40
 export CLOCK_BALANCE_TOLERANCE = 0.08
@@ -178,16 +179,29 @@ export POST_DETAIL_ROUTE_TCL        = $(TOP_DIR)/post_detail_route.tcl
 # ============================================================================
 # Repair on the routed database
 # ============================================================================
-# Slew, capacitance, setup and hold are repaired once more on the extracted
-# wires, one round for each corner in turn (eco.tcl, make top-eco, part of
-# make top-final), into the variant eco.
-# A second slow round takes up the slews of the nets that the first one
-# routed again (10 pins over the limit after it in trial p4a).
-export ECO_CORNERS             = fast slow slow
+# Two clock rounds come first: a root buffer and gate feeds at the clock
+# centre (tree), then the groups aligned again on the extracted wires
+# (align). Slew, capacitance, setup and hold are then repaired once more,
+# one round for each corner in turn (eco.tcl, make top-eco, part of make
+# top-final), into the variant eco. A second slow round takes up the slews
+# of the nets that the first one routed again (10 pins over the limit after
+# it in trial p4a).
+export ECO_ROUNDS              = tree align fast slow slow
+export ECO_TREE_TCL            = $(TOP_DIR)/eco_clock_tree.tcl
+export ECO_ALIGN_TCL           = $(TOP_DIR)/eco_clock_align.tcl
+export ECO_CLOCK_CORNER        = slow
 export ECO_ROUTE_END_ITERATION = 10
+
+# clk_acc subtrees of about 300 sinks kept within 0.2 ns inside each after
+# routing, while the quarters of the tree differed by 0.55 ns (top_pass5).
+export CLOCK_ALIGN_SINKS = 400
 
 # A register on a long upper-level clock net had 0.25 ns of clock slew at
 # the slow corner (226 ps at the typical corner against 150 ps), and gets a
 # buffer of its own.
 export CLOCK_SINK_SLEW   = 0.16
 export CLOCK_SINK_BUFFER = sg13g2_buf_4
+
+# A net that kept a detour of several millimetres through the spine's
+# vertical congestion is driven by a strong buffer beside its driver.
+export ECO_DETOUR_BUFFER = sg13g2_buf_8

@@ -1,14 +1,18 @@
 # ============================================================================
 # eco.tcl  Repair round on the routed database, one corner
 # ============================================================================
-# Each corner gets a round of its own (ECO_CORNER), for the reason given in
-# repair_hold.tcl. Only new and resized cells move, and only their nets are
-# routed again. The parasitics come from a session of their own
-# (eco_extract.tcl): wires that this session's extraction had read gave the
-# detailed router non-orthogonal segments on nets at ports and lane pins
-# (DRT-1010).
+# Each corner gets a round of its own (ECO_ROUND fast or slow), for the
+# reason given in repair_hold.tcl. A round with a script of its own
+# (ECO_<ROUND>_TCL) edits the clock tree at ECO_CLOCK_CORNER instead of
+# repairing. Only new and resized cells move, and only the nets whose pins
+# changed are routed again. The parasitics come from a session of their
+# own (eco_extract.tcl): wires that this session's extraction had read gave
+# the detailed router non-orthogonal segments on nets at ports and lane
+# pins (DRT-1010).
 
-set corner $::env(ECO_CORNER)
+set round  $::env(ECO_ROUND)
+set script [expr {[info exists ::env(ECO_[string toupper $round]_TCL)] ? $::env(ECO_[string toupper $round]_TCL) : ""}]
+set corner [expr {$script eq "" ? $round : $::env(ECO_CLOCK_CORNER)}]
 read_db $::env(ECO_INPUT)
 
 define_corners $corner
@@ -36,6 +40,21 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The pins of every net, to find the nets that the round changes
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set net_pins [$net getName] [net_pins $net]
+  }
+}
+
 remove_fillers
 if {[info exists ::env(BANK_BLOCKAGES_TCL)]} {
   source $::env(BANK_BLOCKAGES_TCL)
@@ -43,28 +62,72 @@ if {[info exists ::env(BANK_BLOCKAGES_TCL)]} {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# The resizer leaves clock nets alone. A register that the tree builder left
-# on a long upper-level clock net gets a buffer of its own beside it when
-# its clock slew at this corner is over CLOCK_SINK_SLEW. Macros and lanes
-# keep the branches that the tree balanced for them.
-set sink_buffers 0
-if {[info exists ::env(CLOCK_SINK_SLEW)]} {
-  set dbu [$block getDbUnitsPerMicron]
-  foreach pin [all_registers -clock_pins] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] isBlock] || [get_property $pin slew_max] <= $::env(CLOCK_SINK_SLEW)} {
+if {$script ne ""} {
+  source $script
+} else {
+  # The resizer leaves clock nets alone. A register that the tree builder left
+  # on a long upper-level clock net gets a buffer of its own beside it when
+  # its clock slew at this corner is over CLOCK_SINK_SLEW. Macros and lanes
+  # keep the branches that the tree balanced for them.
+  set sink_buffers 0
+  if {[info exists ::env(CLOCK_SINK_SLEW)]} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach pin [all_registers -clock_pins] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] isBlock] || [get_property $pin slew_max] <= $::env(CLOCK_SINK_SLEW)} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_SINK_BUFFER) \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_sink
+      incr sink_buffers
+    }
+  }
+  utl::info FLW 153 "Clock sink buffers at $corner: $sink_buffers."
+
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+  # A net still over the slew or capacitance limit here kept the detour of
+  # its first global route (0.83 pF on a net of 375 um in run top_pass5),
+  # which the resizer cannot buffer (RSZ-0075). It loses its wire, a strong
+  # buffer beside its driver takes its loads, and the incremental global
+  # route plans it anew.
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set violators [sta::redirect_string_end]
+  set detoured {}
+  foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
       continue
     }
-    lassign [$inst getLocation] x y
-    insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_SINK_BUFFER) \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_sink
-    incr sink_buffers
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map [list \[ \\\[ \] \\\]] $inst_name]]
+    }
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+      utl::error FLW 162 "Pin $inst_name/$pin_name of the limit report not found."
+    }
+    if {[$net getSigType] ne "CLOCK" && [lsearch -exact $detoured $net] < 0} {
+      lappend detoured $net
+    }
   }
+  set dbu [$block getDbUnitsPerMicron]
+  foreach net $detoured {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    insert_buffer -buffer_cell $::env(ECO_DETOUR_BUFFER) -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name detour -net_name detour
+  }
+  utl::info FLW 163 "Nets over a limit planned anew: [llength $detoured]."
 }
-utl::info FLW 153 "Clock sink buffers at $corner: $sink_buffers."
-
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Cells that kept their master stay where they are during legalization.
 set changed {}
@@ -84,9 +147,10 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-utl::info FLW 151 "ECO round at $corner: [llength $changed] new or resized cells."
+utl::info FLW 151 "ECO round $round at $corner: [llength $changed] new or resized cells."
 
-# Nets on a changed cell lose their wires and are routed again.
+# Nets on a changed cell, and nets whose pins changed, lose their wires and
+# are routed again.
 set rerouted 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -99,6 +163,16 @@ foreach inst $changed {
       odb::dbWire_destroy $wire
       incr rerouted
     }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_pins $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
 # The clock trunks keep a non-default rule. A round whose router ripped up

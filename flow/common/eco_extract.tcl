@@ -3,7 +3,8 @@
 # ============================================================================
 # The database is only read here and never written back.
 
-set corner $::env(ECO_CORNER)
+set round  $::env(ECO_ROUND)
+set corner [expr {[info exists ::env(ECO_[string toupper $round]_TCL)] ? $::env(ECO_CLOCK_CORNER) : $round}]
 read_db $::env(ECO_INPUT)
 
 define_corners $corner

@@ -1,0 +1,151 @@
+# ============================================================================
+# align_clock.tcl  Delay buffers that align every clock group
+# ============================================================================
+# Sourced once the tree is built (balance_clock.tcl) and again on the routed
+# top (eco_clock_align.tcl), with the procs of clock_chains.tcl loaded. Two
+# globals set the depth: ::clock_align_prefix names the new buffers, and
+# ::clock_align_sinks splits clk_acc and clk_fe into subtrees of at most that
+# many sinks (0 keeps each tree whole at its gate output). Buffers are only
+# added, so the latest group sets the target.
+
+# Arrivals are read with test_mode at 0, so tclk does not mix in.
+set_case_analysis 0 [get_ports test_mode]
+
+# ============================================================================
+# Clock subtrees
+# ============================================================================
+# A cell with one input and one output is a clock buffer or a delay buffer.
+# Everything else on a clock net is a sink.
+
+proc clock_passes {cell} {
+  return [expr {[llength [get_pins -of_objects $cell -filter "direction == input"]] == 1 &&
+                [llength [get_pins -of_objects $cell -filter "direction == output"]] == 1}]
+}
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[clock_passes $cell]} {
+      set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {$next ne ""} {
+        lappend sinks {*}[clock_sinks $next]
+      }
+    } else {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+# Buffers below the net whose subtrees hold at most limit sinks, each as
+# {buffer input pin, sinks}. Sinks on the upper nets themselves stay out.
+proc clock_subtrees {net limit} {
+  set subtrees {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {![clock_passes $cell]} {
+      continue
+    }
+    set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    if {$next eq ""} {
+      continue
+    }
+    set sinks [clock_sinks $next]
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    if {$limit == 0 || [llength $sinks] <= $limit} {
+      lappend subtrees [list $pin $sinks]
+    } else {
+      lappend subtrees {*}[clock_subtrees $next $limit]
+    }
+  }
+  return $subtrees
+}
+
+# ============================================================================
+# Groups
+# ============================================================================
+# Each group: the pins that measure it, the offset added to their arrival,
+# and the pins ahead of which its delay goes.
+
+set lane_view [open $::env(LANE_SLOW_LIB)]
+set lane_text [read $lane_view]
+close $lane_view
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $lane_text -> lane_insertion]} {
+  utl::error FLW 154 "No max_clock_tree_path in $::env(LANE_SLOW_LIB)."
+}
+utl::info FLW 155 "Lane insertion delay [format %.3f $lane_insertion] ns."
+
+set groups {}
+
+set acc_pins [all_registers -clock clk_acc -clock_pins]
+foreach clock {clk_acc clk_fe} gate {u_acc_gate u_fe_gate} {
+  set gate_pin [get_pins -hierarchical u_clk_rst?${gate}?u_cell/GCLK]
+  foreach subtree [clock_subtrees [get_nets -of_objects $gate_pin] $::clock_align_sinks] {
+    lassign $subtree root sinks
+    set tag [expr {$::clock_align_sinks == 0 ? $clock : "${clock}_[get_full_name [get_cells -of_objects $root]]"}]
+    lappend groups [list $tag $sinks 0.0 $root]
+  }
+}
+
+# The top's clk_vit registers, for each leaf net on its own. The lanes'
+# timing views count as registers too and are left to their own groups.
+set vit_nets [dict create]
+foreach pin [all_registers -clock clk_vit -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne "clk_vit"} {
+    continue
+  }
+  dict lappend vit_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set index 0
+dict for {net pins} $vit_nets {
+  lappend groups [list clk_vit_$index $pins 0.0 $pins]
+  incr index
+}
+
+foreach name {u_lane0 u_lane1 u_lane2 u_lane3} {
+  set pin [get_pins $name/clk_vit]
+  lappend groups [list $name $pin $lane_insertion $pin]
+}
+
+# ============================================================================
+# Alignment
+# ============================================================================
+
+set target 0.0
+foreach group $groups {
+  lassign $group tag pins offset roots
+  set arrival [median_arrival $pins $offset]
+  utl::info FLW 153 "Group $tag: [llength $pins] sinks, arrival [format %.3f $arrival] ns."
+  set target [expr {max($target, $arrival)}]
+}
+utl::info FLW 156 "Clock arrival target [format %.3f $target] ns."
+
+foreach group $groups {
+  lassign $group tag pins offset loads
+  delay_group $tag $pins $offset $target $loads $::clock_align_prefix
+}
+
+# ============================================================================
+# APB tree in shift mode
+# ============================================================================
+# pclk is asynchronous to the rest and needs no alignment of its own, but in
+# mode shift tclk reaches the APB registers through the pclk root mux, and
+# the chains pass between them and the aligned registers. The pclk tree is
+# delayed at its root until tclk arrives there with the clk_acc registers.
+
+set apb_pins   [all_registers -clock pclk -clock_pins]
+set pclk_root  [get_pins -hierarchical u_clk_rst?u_pclk_mux?u_cell/X]
+set pclk_loads [get_pins -of_objects [get_nets -of_objects $pclk_root] -filter "direction == input"]
+set_case_analysis 1 [get_ports test_mode]
+set shift_target [median_arrival $acc_pins 0.0]
+utl::info FLW 157 "tclk at the clk_acc registers [format %.3f $shift_target] ns, at the APB registers [format %.3f [median_arrival $apb_pins 0.0]] ns."
+delay_group pclk $apb_pins 0.0 $shift_target $pclk_loads $::clock_align_prefix
+
+unset_case_analysis [get_ports test_mode]
