@@ -183,10 +183,10 @@ export POST_DETAIL_ROUTE_TCL        = $(TOP_DIR)/post_detail_route.tcl
 # centre (tree), then the groups aligned again on the extracted wires
 # (align). Slew, capacitance, setup and hold are then repaired once more,
 # one round for each corner in turn (eco.tcl, make top-eco, part of make
-# top-final), into the variant eco. A second slow round takes up the slews
-# of the nets that the first one routed again (10 pins over the limit after
-# it in trial p4a).
-export ECO_ROUNDS              = tree align fast slow slow
+# top-final), into the variant eco. Further slow rounds take up the slews
+# of the nets that the round before routed again (10 pins over the limit
+# after the first in trial p4a, 15 after the second in trial top_pass6).
+export ECO_ROUNDS              = tree align fast slow slow slow
 export ECO_TREE_TCL            = $(TOP_DIR)/eco_clock_tree.tcl
 export ECO_ALIGN_TCL           = $(TOP_DIR)/eco_clock_align.tcl
 export ECO_CLOCK_CORNER        = slow
@@ -205,3 +205,7 @@ export CLOCK_SINK_BUFFER = sg13g2_buf_4
 # A net that kept a detour of several millimetres through the spine's
 # vertical congestion is driven by a strong buffer beside its driver.
 export ECO_DETOUR_BUFFER = sg13g2_buf_8
+
+# Hold endpoints that a round's repair leaves under 0.05 ns get a delay cell.
+export ECO_HOLD_FLOOR = 0.05
+export ECO_HOLD_CELL  = sg13g2_dlygate4sd1_1

@@ -88,6 +88,28 @@ if {$script ne ""} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+  # The repair leaves a few hold endpoints behind in a round (RSZ-0064), one
+  # SRAM data pin at -0.015 ns at sign-off in trial top_pass6, where this
+  # session read +0.012 ns. Each endpoint still under ECO_HOLD_FLOOR gets a
+  # delay cell ahead of its pin.
+  set hold_pins [dict create]
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_FLOOR) \
+                      -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    dict set hold_pins [get_full_name $pin] $pin
+  }
+  set hold_cells 0
+  foreach pin [dict values $hold_pins] {
+    if {[get_cells -quiet -of_objects $pin] eq ""} {
+      utl::warn FLW 164 "Hold endpoint [get_full_name $pin] is a port and gets no delay cell."
+      continue
+    }
+    insert_buffer -load_pins $pin -buffer_cell $::env(ECO_HOLD_CELL) \
+      -buffer_name hold_delay -net_name hold_delay_net
+    incr hold_cells
+  }
+  utl::info FLW 165 "Hold delay cells at $corner: $hold_cells."
+
   # A net still over the slew or capacitance limit here kept the detour of
   # its first global route (0.83 pF on a net of 375 um in run top_pass5),
   # which the resizer cannot buffer (RSZ-0075). It loses its wire, a strong
@@ -124,7 +146,8 @@ if {$script ne ""} {
     lassign [[$driver getInst] getLocation] x y
     set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
     insert_buffer -buffer_cell $::env(ECO_DETOUR_BUFFER) -load_pins $loads \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name detour -net_name detour
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name detour_buffer -net_name detour_net
   }
   utl::info FLW 163 "Nets over a limit planned anew: [llength $detoured]."
 }
