@@ -185,8 +185,10 @@ export POST_DETAIL_ROUTE_TCL        = $(TOP_DIR)/post_detail_route.tcl
 # one round for each corner in turn (eco.tcl, make top-eco, part of make
 # top-final), into the variant eco. Further slow rounds take up the slews
 # of the nets that the round before routed again (10 pins over the limit
-# after the first in trial p4a, 15 after the second in trial top_pass6).
-export ECO_ROUNDS              = tree align fast slow slow slow
+# after the first in trial p4a, 15 after the second in trial top_pass6). A
+# last fast round repairs the hold that the routes of the first one lost
+# (+0.08 ns in its own session, -0.05 ns once routed and extracted).
+export ECO_ROUNDS              = tree align fast slow slow slow fast
 export ECO_TREE_TCL            = $(TOP_DIR)/eco_clock_tree.tcl
 export ECO_ALIGN_TCL           = $(TOP_DIR)/eco_clock_align.tcl
 export ECO_CLOCK_CORNER        = slow
