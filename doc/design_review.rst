@@ -51,11 +51,13 @@ R7    50 um bank channels cannot carry       serious   Channels about 70 um with
                                                        Widened to 110.04 um, with Metal4   overflow) and
                                                        and Metal5 blocked over the banks.  ``top_pass4`` (clean)
 R8    Divider flops clocked early spread     serious   Clock gates in the ``clk_vit``      flat timing of the
-      ``clk_vit`` skew by 1.3 ns.                      tree, enabled by a phase counter.   routed top
+      ``clk_vit`` skew by 1.3 ns.                      tree, enabled by a phase counter.   routed top (run
+                                                                                           ``top_pass6``)
 R9    A DCI packet stays open across         minor     Every record carries its            ``reset_core_even``
       ``rst_n``.                                       boundary's subframe tag.
 R10   Insertion delay estimate mis-added.    minor     Estimate rebuilt from Liberty       flat timing of the
-                                                       delays (3.2 ns against 5.1 ns).     routed top
+                                                       delays (3.2 ns against 5.1 ns).     routed top (run
+                                                                                           ``top_pass6``)
 R11   Top utilization cannot follow the      minor     Utilization defined on the          utilization script
       lane's aspect.                                   placeable core; shortfall listed
                                                        with its cause.

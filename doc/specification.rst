@@ -469,29 +469,42 @@ brought within 0.08 ns of the latest one. The stock balancing of macro
 insertion delays is not used, because it put 3 ns of delay buffers ahead of
 both clock gates.
 
-The insertion delay is budgeted below against the limit of 5.1 ns. The
-aligned arrival is a placement estimate at the slow corner without
-derating, and the latest sink is measured flat on the routed top at the
-slow corner with the late derating.
+Two steps on the routed database complete the tree, because placement
+estimates do not show what routing makes of it. First, a ``sg13g2_buf_16``
+beside the root mux takes the mux's loads, and both clock gates are clocked
+from it directly. The tree builder had hung the gates on a leaf of its
+``clk_vit`` register tree, 450 um south of the centre and back, and the mux
+drove 340 fF at 1.1 ns of slew, so the gates were clocked 2.7 ns after the
+pin. Each gate also drives a buffer beside it in place of its long output
+wire. Second, every group is measured again on the extracted wires and
+aligned with delay buffers, with the ``clk_acc`` and ``clk_fe`` trees split
+into subtrees of at most 400 sinks. After routing, one quarter of the
+``clk_acc`` tree had come out 0.55 ns later than the other three, while each
+subtree of about 300 sinks stayed within 0.2 ns (run ``top_pass5``).
+
+The insertion delay is measured below against the limit of 5.1 ns, flat on
+the routed top at the slow corner with the late derating, along the path to
+the latest sink of ``u_lane3`` (run ``top_pass6``). The ``clk_acc`` tree
+arrives at its gate 1.6 ns after the pin and is delayed by up to seven
+buffers in each subtree to meet the lanes.
 
 =====================================  ==========  ==========================
 Part                                   Delay ns    Source
 =====================================  ==========  ==========================
-Trunk, SW corner to clock centre       1.00        seven buffers, 2.2 mm
-Root mux                               0.76        270 fF load, flat, routed
-Centre to the farthest lane pin        1.6         nine buffers, estimate
-Lane tree                              1.04        lane timing view
-Aligned arrival of every branch        4.40        run ``top_pass3``
-Latest sink, flat, routed              5.037       run ``top_pass3``
+Trunk, SW corner to clock centre       0.96        seven buffers, 2.2 mm
+Root mux and root buffer               0.40        flat, routed
+Centre to the farthest lane pin        1.41        nine buffers
+Alignment buffers                      0.37        two buffers
+Lane tree                              1.22        flat (1.04 in the view)
+Latest lane sink                       4.346       flat, routed
+Latest sink of any domain              4.634       ``clk_acc``, flat, routed
 =====================================  ==========  ==========================
-
-The root mux drives both clock gates and the lane branches directly, at
-0.86 ns of slew, and is the largest single part of the margin that remains.
 
 The aim is 0.5 ns of skew within a domain and 0.4 ns at every crossing
 register, against limits of 0.7 and 0.8 ns. The lane alone measured 0.15 ns.
-The routed top measured 0.581 ns within a domain and 0.430 ns at crossing
-registers, flat at the slow corner (run ``top_pass3``).
+The routed top measured 0.647 ns within ``clk_acc``, the widest domain, and
+0.522 ns at crossing registers, flat at the slow corner (run ``top_pass6``).
+What is left within ``clk_acc`` is the spread inside its subtrees.
 
 10 Power grid
 =============
@@ -546,12 +559,22 @@ antenna diodes are placed. Hold is left alone there for the reason above.
 The flow's own repair at that stage is switched off because it repairs hold
 with both corners loaded.
 
-After detailed routing, three repair rounds (fast, slow, slow) each read
-the routed wires' parasitics from a session of their own, repair slew,
-capacitance, setup and hold, give a standard-cell register whose clock slew
-is over 0.16 ns a clock buffer of its own, legalize only the new and
-resized cells, and route their nets and the clock trunks again. Antenna repair and a further
-route follow where the new wires need diodes. The extraction never shares a
-session with the router, because wires that an extraction had read were
-rejected by the detailed router as non-orthogonal (DRT-1010). The rounds
-write the variant ``eco``, which is the database that the top hands off.
+After detailed routing, the two clock steps of section 9 and then five
+repair rounds (fast, slow, slow, slow, fast) run on the routed database. Each
+round reads the routed wires' parasitics from a session of its own,
+repairs slew, capacitance, setup and hold, gives a standard-cell register
+whose clock slew is over 0.16 ns a clock buffer of its own, puts a delay
+cell ahead of each hold endpoint that the repair leaves under 0.05 ns,
+legalizes only the new and resized cells, and routes again every net whose
+pins changed and the clock trunks. A net still over the slew or capacitance limit after the
+repair has kept a detour of its first global route through the spine's
+vertical congestion (up to 4.3 mm for 375 um between its pins), which the
+resizer cannot buffer (RSZ-0075). It gets a ``sg13g2_buf_8`` beside its
+driver and a new global route. Antenna repair and a further route follow
+where the new wires need diodes. The extraction never shares a session
+with the router, because wires that an extraction had read were rejected
+by the detailed router as non-orthogonal (DRT-1010). The last fast round
+repairs the hold that the first one's new wires lost once routed (its own
+session had left +0.08 ns, and the extracted wires gave -0.05 ns). The
+rounds write the variant ``eco``, which is the database that the top hands
+off.

@@ -33,4 +33,9 @@ Run                     Level    Stage reached  WNS     TNS     Hold    Overflow
 ``top_pass4`` (rounds)  bd_top   repair rounds  +0.268  0.00    +0.035  0         n/a     845,020  sign-off
 ``top_pass5`` (base)    bd_top   GDS            n/a     n/a     n/a     0         0       n/a      sign-off
 ``top_pass5`` (eco)     bd_top   repair rounds  -1.082  -3.052  -0.227  0         0       840,470  sign-off
+``make_signoff1``       bd_lane  GDS            +0.215  0.00    +0.031  0         0       513,118  sign-off
+``make_signoff1``       bd_top   repair rounds  -1.082  -3.052  -0.227  0         0       840,470  sign-off
+``top_pass6`` (p6a)     bd_top   repair rounds  -1.630  -4.058  +0.009  0         n/a     n/a      sign-off
+``top_pass6`` (p6b)     bd_top   repair rounds  n/a     n/a     -0.015  0         n/a     n/a      sign-off
+``top_pass6`` (eco)     bd_top   repair rounds  +0.694  0.00    +0.055  0         0       841,790  sign-off
 ======================  =======  =============  ======  ======  ======  ========  ======  =======  ========

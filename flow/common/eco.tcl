@@ -89,9 +89,9 @@ if {$script ne ""} {
   repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
   # The repair leaves a few hold endpoints behind in a round (RSZ-0064), one
-  # SRAM data pin at -0.015 ns at sign-off in trial top_pass6, where this
-  # session read +0.012 ns. Each endpoint still under ECO_HOLD_FLOOR gets a
-  # delay cell ahead of its pin.
+  # SRAM data pin at -0.015 ns at sign-off in trial top_pass6, where a
+  # session like this one read +0.012 ns. Each endpoint still under
+  # ECO_HOLD_FLOOR gets a delay cell ahead of its pin.
   set hold_pins [dict create]
   foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_FLOOR) \
                       -group_path_count 100 -endpoint_path_count 1] {

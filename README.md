@@ -8,23 +8,32 @@ decode lanes (`bd_lane`), each with a tail-biting Viterbi decoder, a 256x64
 survivor SRAM and a CRC check against four RNTIs. Matching DCIs leave on an
 AXI4-Stream port, and the configuration sits behind APB3.
 
-![bd_top after the repair rounds (run top_pass5): the bank column in the west with its channels, the spine, and the lane quad in the east with the survivor SRAMs along the channel between its rows; power straps hidden](runs/top_pass5.png)
+![bd_top after the clock and repair rounds (run top_pass6): the bank column in the west with its channels, the spine, and the lane quad in the east with the survivor SRAMs along the channel between its rows; power straps hidden](runs/top_pass6.png)
 
 The design is **not signed off**. The lane (`bd_lane`) has been taken to
-GDS and passes its sign-off run (`SIGNOFF PASS`, 29 checks, run
-`lane_full2`). The top level (`bd_top`) is built by `make top-final`: the
-flow to GDS with the lane's views, then three repair rounds on the routed
-database (fast, slow, slow), whose database (`eco`) is the one handed off
-(run `top_pass5`). Global and detailed routing end without overflow or
-violation, and its sign-off run found routing, antennas, clocks, LVS, the
-grid and the function and logic checks clean (see below). Slack and
-the electrical limits are open: the last repair round left 4 setup
-endpoints at -1.08 ns behind one net that it could not buffer, small hold
-misses, and 61 slew and 35 capacitance misses on nets routed far longer
-than the repair's estimate. Flat timing puts the clock insertion delay at
-5.680 ns against 5.1 and the skew within `clk_acc` at 0.875 ns against 0.7.
-In the trial before it (run `top_pass4`) the same repair rounds passed
-every slack and clock item. Every open item stands in `signoff/pending`.
+GDS and passes its sign-off run (`SIGNOFF PASS`, run `lane_full2`, and
+again when rebuilt from a clean checkout by `make signoff`, run
+`make_signoff1`). The top level (`bd_top`) is built by `make top-final`:
+the flow to GDS with the lane's views, then two clock steps and five repair
+rounds on the routed database, whose result (`eco`) is the database that
+the top hands off (run `top_pass6`). Every check of its sign-off run passes
+but electrical: setup and hold in both modes at every corner (+0.694 ns and
++0.055 ns), routing, antennas, DRC, LVS, clocks, power and IR drop among
+them. Slack and record failed in that run only on pending rows of the pass
+before, now removed, and passed when run again. The electrical limits are
+open, with 15 pins over the slew limit and 24 over the capacitance limit at
+the slow corner: the pins of one detoured net by up to 89%, SRAM outputs by
+up to 18%, and the rest by at most 10%.
+Flat timing with the four lanes passes in both modes, with a clock insertion
+delay of 4.634 ns and skews of 0.647 ns within a domain and 0.522 ns at
+crossings. The top's utilization (29.6% against 50%) is also open. Every
+open item stands in `signoff/pending`.
+
+`make signoff` has run once end to end from a clean checkout (run
+`make_signoff1`, commit `c3e0956`, 3 hours): both levels were rebuilt to
+the figures of their earlier runs, and 7 of its 10 steps passed. The top's
+sign-off, placement check and flat timing failed there with the misses of
+`top_pass5`, which `top_pass6` then took up.
 
 The RTL is frozen at commit `d98f97b`, which registers each lane's
 `lane_idle` in the scheduler, the one change that the top's first pass
@@ -41,34 +50,34 @@ whose sources the run used.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Clock, lane | 7.234 ns, slow corner, 5% OCV | setup slack +0.215 ns, hold +0.031 ns (sign-off) | `lane_full2`, 9a6e28d |
-| Clock, top, setup | 7.234 ns, slow corner, 5% OCV | -1.08 ns at 4 endpoints through one net of 773 fF (sign-off); +0.268 ns in trial `top_pass4` | `top_pass5`, 2a796e4 |
-| Clock, top, hold | 0 ns, every corner | -0.025 ns at one SRAM data pin (func, fast), -0.227 ns from one soft-symbol input (shift, slow) (sign-off); +0.035 ns in trial `top_pass4` | `top_pass5`, 2a796e4 |
+| Clock, top, setup | 7.234 ns, slow corner, 5% OCV | +0.694 ns (sign-off, every mode and corner) | `top_pass6`, 0e44850 |
+| Clock, top, hold | 0 ns, every corner | +0.055 ns (sign-off, every mode and corner) | `top_pass6`, 0e44850 |
 | Global route, top | no overflow | 0 overflow, 5.84 m of wire | `top_pass5`, 8357de1 |
-| Detailed route, top | no violation | 0 violations at the 6th iteration; sign-off routing and antenna clean | `top_pass5`, 2a796e4 |
-| DRC, top | no marker | 0 markers on the hand-off GDS (`eco`) and on the flow's own (`base`) | `top_pass5`, 2a796e4 |
+| Detailed route, top | no violation | 0 violations in every repair round; sign-off routing and antenna clean | `top_pass6`, 0e44850 |
+| DRC, top | no marker | 0 markers on the hand-off GDS (`eco`) | `top_pass6`, 0e44850 |
+| Slew and capacitance, top | Liberty and SDC limits | 15 slew and 24 capacitance pins over at the slow corner, 1 capacitance pin at the fast corner (open) | `top_pass6`, 0e44850 |
 | Throughput, 48 aggregation-24 decodes | 13,824 clk_vit cycles | 11,716 cycles (sign-off goal) | `top_pass3`, d03ef07 |
 | Lane utilization | 52% | 52.0% of the rows (flow) | `lane_full2`, 9a6e28d |
 | Top utilization | 50% | 29.6% of the rows, 32.5% with repair and tree cells (open) | `top_pass5`, 8357de1 |
 | Outline | 1.6:1 | 3574.08 x 2233.98 um, 7.98 mm2 (1.5999:1) | `top_pass5`, 8357de1 |
 | Channels between lanes | at most 30 um | 20.16 um | `top_pass5`, 8357de1 |
-| Insertion delay | 5.1 ns | 5.680 ns flat, slow corner (open; 5.037 ns in `top_pass3`; lane alone 1.21 ns) | `top_pass5`, 2a796e4 |
-| Skew in a domain | 0.7 ns | 0.875 ns in `clk_acc` flat, slow corner (open; 0.581 ns in `top_pass3`) | `top_pass5`, 2a796e4 |
-| Skew at crossings | 0.8 ns | 0.766 ns flat, slow corner | `top_pass5`, 2a796e4 |
-| Flat timing | no negative slack | setup -1.19 ns (func, slow), hold -0.045 ns (func, fast), -0.394 ns (shift, slow) | `top_pass5`, 2a796e4 |
-| Static IR drop | 1.5% per level | top 0.15%, lane 0.13% (sign-off) | `top_pass5`, `lane_full2` |
-| Power | none | top 240.9 mW on the top bench workload (sign-off); lane 48.9 mW on its own bench | `top_pass5`, `lane_full2` |
+| Insertion delay | 5.1 ns | 4.634 ns flat, slow corner (lane alone 1.21 ns) | `top_pass6`, 0e44850 |
+| Skew in a domain | 0.7 ns | 0.647 ns in `clk_acc` flat, slow corner | `top_pass6`, 0e44850 |
+| Skew at crossings | 0.8 ns | 0.522 ns flat, slow corner | `top_pass6`, 0e44850 |
+| Flat timing | no negative slack | setup +0.115 ns (func, slow), hold +0.013 ns (func and shift, fast), +0.097 ns (shift, slow) | `top_pass6`, 0e44850 |
+| Static IR drop | 1.5% per level | top 0.15%, lane 0.13% (sign-off) | `top_pass6`, `lane_full2` |
+| Power | none | top 241.2 mW on the top bench workload (sign-off); lane 48.9 mW on its own bench | `top_pass6`, `lane_full2` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `top_pass3`, d03ef07 |
 | Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `top_pass3`, d03ef07 |
 
-The top's sign-off run on the hand-off database (`top_pass5`) passed lock,
-design, size, structure, placement, grid, crossings, equiv, parasitics,
-corners, bench, macros, exceptions, constrained, sdc, coverage, power, ir,
-rtl, gatesim and mutants. Antenna, clocks, routing and LVS passed every
-item and failed only on their pending rows of the third pass, which are now
-removed. DRC failed only on its pending row too: the kit's deck found no marker
-on the hand-off GDS (50 minutes). Slack and electrical are open with the
-figures above, and record because the top has no row in
-`runs/signoff.csv` yet.
+The top's sign-off run on the hand-off database (`top_pass6`) passed lock,
+design, size, placement, antenna, structure, crossings, equiv, grid,
+parasitics, corners, clocks, constrained, exceptions, sdc, bench, routing,
+macros, coverage, power, gatesim, ir, lvs, rtl, mutants, drc (no marker, 29
+minutes), levels and goals. Slack and record failed only on their pending
+rows, which are now removed; a run of those two checks alone then passed
+them, and the top's figures stand in `runs/signoff.csv`. Electrical is open
+with the figures above.
 
 ## Layout of the repository
 
@@ -101,8 +110,8 @@ The test command, which CI runs through `.ci/run`, is `make ci`.
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make lane-final`, `make lane-abstract` | lane to GDS, then its LEF and one Liberty view per corner |
 | `make top-place`, `make top-check` | top through placement with the lane's views, and its floorplan and scan check |
-| `make top-final` | top to GDS with the lane's views, with hold repaired after the tree in one session per corner (`make top-hold`), then the repair rounds on the routed database (`make top-eco`) |
-| `make top-eco` | repair rounds on the top's routed database, one per corner, into the variant `eco` that the top hands off |
+| `make top-final` | top to GDS with the lane's views, with hold repaired after the tree in one session per corner (`make top-hold`), then the clock and repair rounds on the routed database (`make top-eco`) |
+| `make top-eco` | clock rounds (root buffer and gate feeds, then alignment on the extracted wires) and repair rounds, one corner each, on the top's routed database, into the variant `eco` that the top hands off |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and the project's own checks, with one verdict; it takes hours and runs outside CI |
 | `make flat-timing`, `make flat-timing-negative` | flat timing of the top with its four lanes in both modes at both corners, the clock insertion, skew and crossing report, and their negative tests |
 | `make self-tests` | the four-state check and its negative test |
