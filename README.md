@@ -112,6 +112,7 @@ The test command, which CI runs through `.ci/run`, is `make ci`.
 | `make top-place`, `make top-check` | top through placement with the lane's views, and its floorplan and scan check |
 | `make top-final` | top to GDS with the lane's views, with hold repaired after the tree in one session per corner (`make top-hold`), then the clock and repair rounds on the routed database (`make top-eco`) |
 | `make top-eco` | clock rounds (root buffer and gate feeds, then alignment on the extracted wires) and repair rounds, one corner each, on the top's routed database, into the variant `eco` that the top hands off |
+| `make handoff` | collects the hand-off views into `build/handoff/`: GDS and netlist of both levels, the lane's LEF and its Liberty view per corner, the extracted SPEF of each level per corner, the SDC of both modes and the flat clock report; it reads the results of `make signoff` |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and the project's own checks, with one verdict; it takes hours and runs outside CI |
 | `make flat-timing`, `make flat-timing-negative` | flat timing of the top with its four lanes in both modes at both corners, the clock insertion, skew and crossing report, and their negative tests |
 | `make self-tests` | the four-state check and its negative test |
