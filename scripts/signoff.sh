@@ -52,6 +52,11 @@ step scan_shift_lane make scan-shift-lane
 step scan_shift_top  make scan-shift-top
 step flat_timing     make flat-timing
 
+# ============================================================================
+# Hand-off views
+# ============================================================================
+step handoff         make handoff
+
 echo
 printf '%s\n' "${results[@]}" > "$LOG/summary.txt"
 if [ "$failed" = 0 ]; then
