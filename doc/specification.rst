@@ -559,22 +559,30 @@ antenna diodes are placed. Hold is left alone there for the reason above.
 The flow's own repair at that stage is switched off because it repairs hold
 with both corners loaded.
 
-After detailed routing, the two clock steps of section 9 and then five
-repair rounds (fast, slow, slow, slow, fast) run on the routed database. Each
-round reads the routed wires' parasitics from a session of its own,
-repairs slew, capacitance, setup and hold, gives a standard-cell register
-whose clock slew is over 0.16 ns a clock buffer of its own, puts a delay
-cell ahead of each hold endpoint that the repair leaves under 0.05 ns,
-legalizes only the new and resized cells, and routes again every net whose
-pins changed and the clock trunks. A net still over the slew or capacitance limit after the
+After detailed routing, the two clock steps of section 9 and then the
+repair rounds fast, slow, slow, fast and slow run on the routed database,
+followed by up to two further slow rounds while a pin stays over a slew or
+capacitance limit. Each round reads the routed wires' parasitics from a
+session of its own, scaled to the sign-off corner (capacitance times 1.12
+at the slow corner and 0.88 at the fast corner), repairs slew,
+capacitance, setup and hold, gives a standard-cell register whose clock
+slew is over 0.16 ns a clock buffer of its own, puts a delay cell ahead of
+each hold endpoint that the repair leaves under 0.05 ns, legalizes only the
+new and resized cells, and routes again every net whose pins changed and
+the clock trunks. A net still over the slew or capacitance limit after the
 repair has kept a detour of its first global route through the spine's
 vertical congestion (up to 4.3 mm for 375 um between its pins), which the
 resizer cannot buffer (RSZ-0075). It gets a ``sg13g2_buf_8`` beside its
-driver and a new global route. Antenna repair and a further route follow
-where the new wires need diodes. The extraction never shares a session
-with the router, because wires that an extraction had read were rejected
-by the detailed router as non-orthogonal (DRT-1010). The last fast round
-repairs the hold that the first one's new wires lost once routed (its own
-session had left +0.08 ns, and the extracted wires gave -0.05 ns). The
-rounds write the variant ``eco``, which is the database that the top hands
-off.
+driver and a new global route. Such a net driven by an SRAM or a lane
+gets a ``sg13g2_buf_4`` at the driving pin instead (an SRAM data output
+has a limit of 64 fF). Antenna repair and a
+further route follow where the new wires need diodes. The extraction never
+shares a session with the router, because wires that an extraction had
+read were rejected by the detailed router as non-orthogonal (DRT-1010).
+The second fast round repairs the hold that the first one's new wires lost
+once routed (its own session had left +0.08 ns, and the extracted wires
+gave -0.05 ns). The rounds after it are slow, so that the wires of a fast
+round are checked at the slow corner. The rounds write the variant
+``eco``, which is the database that the top hands off. The lane's timing
+views are written from its extraction scaled in the same way, one corner
+a session.

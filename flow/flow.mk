@@ -78,9 +78,11 @@ $(1)-hold:
 
 # Repair rounds on the routed database, one for each entry of ECO_ROUNDS,
 # into the variant eco. A level without ECO_ROUNDS hands off the flow's own
-# routed database. Each round reads the parasitics that a session of
-# its own extracted from the round before (the flow's 6_final.spef for the
-# first), and that session reports the round's result.
+# routed database. An entry ending in _if runs only if the round before
+# left a pin over a slew or capacitance limit. Each round reads the
+# parasitics that a session of its own extracted from the round before (the
+# flow's 6_final.spef for the first), and that session reports the round's
+# result.
 $(1)_ECO = $$($(1)_WORK)/results/ihp-sg13g2/$(2)/$(ECO_VARIANT)
 $(1)_ECO_LOGS = $$($(1)_WORK)/logs/ihp-sg13g2/$(2)/$(ECO_VARIANT)
 .PHONY: $(1)-eco
@@ -95,12 +97,20 @@ $(1)-eco:
 	round=0 && \
 	for step in $$$$ECO_ROUNDS; do \
 	  round=$$$$((round + 1)); \
-	  name=6_eco_$$$${round}_$$$$step; \
+	  kind=$$$${step%_if}; \
+	  if [ "$$$$kind" != "$$$$step" ]; then \
+	    count=$$$$(cat $$$${spef%.spef}.violators) || exit 1; \
+	    if [ "$$$$count" = 0 ]; then \
+	      echo "ECO round $$$$round ($$$$step) left out: no pin over a slew or capacitance limit"; \
+	      continue; \
+	    fi; \
+	  fi; \
+	  name=6_eco_$$$${round}_$$$$kind; \
 	  output=$$($(1)_ECO)/$$$$name.odb; \
-	  ECO_ROUND=$$$$step ECO_INPUT=$$$$input ECO_SPEF=$$$$spef ECO_OUTPUT=$$$$output \
+	  ECO_ROUND=$$$$kind ECO_INPUT=$$$$input ECO_SPEF=$$$$spef ECO_OUTPUT=$$$$output \
 	    $$($(1)_RUN) $(FLOW_DIR)/common/eco.tcl > $$($(1)_ECO_LOGS)/$$$$name.log 2>&1 || exit 1; \
 	  spef=$$($(1)_ECO)/$$$$name.spef; \
-	  ECO_ROUND=$$$$step ECO_INPUT=$$$$output ECO_SPEF=$$$$spef \
+	  ECO_ROUND=$$$$kind ECO_INPUT=$$$$output ECO_SPEF=$$$$spef \
 	    $$($(1)_RUN) $(FLOW_DIR)/common/eco_extract.tcl > $$($(1)_ECO_LOGS)/$$$${name}_extract.log 2>&1 || exit 1; \
 	  input=$$$$output; \
 	done && \

@@ -186,9 +186,13 @@ export POST_DETAIL_ROUTE_TCL        = $(TOP_DIR)/post_detail_route.tcl
 # top-final), into the variant eco. Further slow rounds take up the slews
 # of the nets that the round before routed again (10 pins over the limit
 # after the first in trial p4a, 15 after the second in trial top_pass6). A
-# last fast round repairs the hold that the routes of the first one lost
-# (+0.08 ns in its own session, -0.05 ns once routed and extracted).
-export ECO_ROUNDS              = tree align fast slow slow slow fast
+# second fast round repairs the hold that the routes of the first one lost
+# (+0.08 ns in its own session, -0.05 ns once routed and extracted). The
+# last rounds are slow, so that the routes of a fast round are checked at
+# the slow corner (a repeater that a late round added drove 567 fF at
+# sign-off in top_pass6), and the conditional ones run while pins stay
+# over a limit.
+export ECO_ROUNDS              = tree align fast slow slow fast slow slow_if slow_if
 export ECO_TREE_TCL            = $(TOP_DIR)/eco_clock_tree.tcl
 export ECO_ALIGN_TCL           = $(TOP_DIR)/eco_clock_align.tcl
 export ECO_CLOCK_CORNER        = slow
@@ -207,6 +211,7 @@ export CLOCK_SINK_BUFFER = sg13g2_buf_4
 # A net that kept a detour of several millimetres through the spine's
 # vertical congestion is driven by a strong buffer beside its driver.
 export ECO_DETOUR_BUFFER = sg13g2_buf_8
+export ECO_PIN_BUFFER    = sg13g2_buf_4
 
 # Hold endpoints that a round's repair leaves under 0.05 ns get a delay cell.
 export ECO_HOLD_FLOOR = 0.05

@@ -19,7 +19,8 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 # Parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { $stage >= 6 && [file exists $::env(RESULTS_DIR)/$stem.spef] } {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
+  source $::env(FLOW_COMMON)/corner_spef.tcl
+  read_corner_spef $corner $::env(RESULTS_DIR)/$stem.spef
 } else {
   estimate_parasitics -placement
 }

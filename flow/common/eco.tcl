@@ -25,7 +25,8 @@ set ::clock_tree_built 1
 source $::env(TIMING_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-read_spef -corner $corner $::env(ECO_SPEF)
+source $::env(FLOW_COMMON)/corner_spef.tcl
+read_corner_spef $corner $::env(ECO_SPEF)
 
 report_worst_slack -max
 report_worst_slack -min
@@ -114,7 +115,8 @@ if {$script ne ""} {
   # its first global route (0.83 pF on a net of 375 um in run top_pass5),
   # which the resizer cannot buffer (RSZ-0075). It loses its wire, a strong
   # buffer beside its driver takes its loads, and the incremental global
-  # route plans it anew.
+  # route plans it anew. A net that an SRAM or a lane drives gets its
+  # buffer at the driving pin instead (an SRAM data output has 64 fF).
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set violators [sta::redirect_string_end]
@@ -135,20 +137,31 @@ if {$script ne ""} {
     }
   }
   set dbu [$block getDbUnitsPerMicron]
+  set pin_buffers 0
   foreach net $detoured {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
-      continue
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      set box [$driver getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set buffer $::env(ECO_PIN_BUFFER)
+      incr pin_buffers
+    } else {
+      lassign [[$driver getInst] getLocation] x y
+      set buffer $::env(ECO_DETOUR_BUFFER)
     }
-    lassign [[$driver getInst] getLocation] x y
     set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
-    insert_buffer -buffer_cell $::env(ECO_DETOUR_BUFFER) -load_pins $loads \
+    insert_buffer -buffer_cell $buffer -load_pins $loads \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name detour_buffer -net_name detour_net
   }
+  utl::info FLW 166 "Buffers at macro and lane output pins: $pin_buffers."
   utl::info FLW 163 "Nets over a limit planned anew: [llength $detoured]."
 }
 

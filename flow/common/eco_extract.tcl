@@ -20,10 +20,21 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_SPEF)
-read_spef -corner $corner $::env(ECO_SPEF)
+source $::env(FLOW_COMMON)/corner_spef.tcl
+read_corner_spef $corner $::env(ECO_SPEF)
 
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# A round marked as conditional in ECO_ROUNDS runs only if this list is not
+# empty.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
+set out [open [file rootname $::env(ECO_SPEF)].violators w]
+puts $out $violators
+close $out
+utl::info FLW 172 "Pins over the slew or capacitance limit at $corner: $violators."

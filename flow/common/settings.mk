@@ -66,6 +66,16 @@ export TIMING_SDC_FILE        = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.05
 
 # ============================================================================
+# Parasitics
+# ============================================================================
+# Sign-off times the slow corner with maximum and the fast corner with
+# minimum RC, as the extracted capacitance times 1.12 and 0.88 (its SPEF
+# units). Repair rounds and timing views read the flow's extraction scaled
+# alike (corner_spef.tcl).
+export SPEF_SCALE_SLOW = 1.12 1.0
+export SPEF_SCALE_FAST = 0.88 1.0
+
+# ============================================================================
 # Routing and finishing
 # ============================================================================
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/pre_global_route.tcl
