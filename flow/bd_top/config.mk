@@ -213,6 +213,13 @@ export CLOCK_SINK_BUFFER = sg13g2_buf_4
 export ECO_DETOUR_BUFFER = sg13g2_buf_8
 export ECO_PIN_BUFFER    = sg13g2_buf_4
 
+# The resizer sizes its repeaters for its own estimate of the wire. On the
+# routed top, sg13g2_buf_1 repeaters whose nets were then routed through
+# the spine drove up to 0.57 pF against their 0.3 pF limit, and their loads
+# saw 3.7 ns of slew (trial make_signoff2, fifth round). Repeaters in the
+# rounds are therefore sg13g2_buf_4 or stronger.
+export ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
+
 # Hold endpoints that a round's repair leaves under 0.05 ns get a delay cell.
 export ECO_HOLD_FLOOR = 0.05
 export ECO_HOLD_CELL  = sg13g2_dlygate4sd1_1

@@ -25,6 +25,9 @@ set ::clock_tree_built 1
 source $::env(TIMING_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(ECO_DONT_USE)]} {
+  set_dont_use $::env(ECO_DONT_USE)
+}
 source $::env(FLOW_COMMON)/corner_spef.tcl
 read_corner_spef $corner $::env(ECO_SPEF)
 
