@@ -197,17 +197,25 @@ module bd_lane #(
 
   // Simulation checks. The copies below feed only the assertions, so
   // synthesis drops them. An edge is checked only when no reset has been
-  // seen since the edge before it.
+  // seen since the edge before it. A random power-up state could arm the
+  // checks before the first reset, so they wait for a reset to be seen.
+  logic        reset_seen;
   logic        check_armed;
   logic        check_phase;
   logic [66:0] check_beat;
   logic [37:0] check_result;
 
+  initial reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk_vit or negedge rst_n) begin
     if (!rst_n) begin
       check_armed <= 1'b0;
     end else begin
-      check_armed <= 1'b1;
+      check_armed <= reset_seen;
     end
   end
 
