@@ -191,10 +191,12 @@ export POST_DETAIL_ROUTE_TCL        = $(TOP_DIR)/post_detail_route.tcl
 # last rounds are slow, so that the routes of a fast round are checked at
 # the slow corner (a repeater that a late round added drove 567 fF at
 # sign-off in top_pass6), and the conditional ones run while pins stay
-# over a limit.
-export ECO_ROUNDS              = tree align fast slow slow fast slow slow_if slow_if
+# over a limit. The last round buffers the SRAM data outputs that come near
+# their limit (eco_sram_outputs.tcl).
+export ECO_ROUNDS              = tree align fast slow slow fast slow slow_if slow_if sram
 export ECO_TREE_TCL            = $(TOP_DIR)/eco_clock_tree.tcl
 export ECO_ALIGN_TCL           = $(TOP_DIR)/eco_clock_align.tcl
+export ECO_SRAM_TCL            = $(TOP_DIR)/eco_sram_outputs.tcl
 export ECO_CLOCK_CORNER        = slow
 export ECO_ROUTE_END_ITERATION = 10
 
@@ -212,6 +214,9 @@ export CLOCK_SINK_BUFFER = sg13g2_buf_4
 # vertical congestion is driven by a strong buffer beside its driver.
 export ECO_DETOUR_BUFFER = sg13g2_buf_8
 export ECO_PIN_BUFFER    = sg13g2_buf_4
+
+# About 90% of the SRAM data outputs' 64 fF limit
+export ECO_SRAM_LOAD_MAX = 0.058
 
 # The resizer sizes its repeaters for its own estimate of the wire. On the
 # routed top, sg13g2_buf_1 repeaters whose nets were then routed through
