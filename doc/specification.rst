@@ -28,7 +28,12 @@ plan.
 The RTL is frozen at commit ``d98f97b``. The first full pass of the top
 (run ``top_pass2``) called for one change, a register on each lane's
 ``lane_idle`` in the scheduler, which that commit makes. Later RTL changes
-are made as ECOs on the frozen design. The die that the floorplan and the
+are made as ECOs on the frozen design. One later change touches only a
+simulation check: the lane's ``acc_phase`` assertions arm only after a
+reset has been seen (commit ``5a6e3e8``), because a random power-up state
+in sign-off's gate-level runs armed them before the first reset (run
+``make_signoff2``). The lane's synthesized netlist is unchanged by it
+apart from source attributes. The die that the floorplan and the
 utilization targets give is 3574.08 x 2233.98 um (7.98 mm2), derived in
 section 7.2.
 
@@ -504,7 +509,10 @@ The aim is 0.5 ns of skew within a domain and 0.4 ns at every crossing
 register, against limits of 0.7 and 0.8 ns. The lane alone measured 0.15 ns.
 The routed top measured 0.647 ns within ``clk_acc``, the widest domain, and
 0.522 ns at crossing registers, flat at the slow corner (run ``top_pass6``).
-What is left within ``clk_acc`` is the spread inside its subtrees.
+What is left within ``clk_acc`` is the spread inside its subtrees. The
+hand-off database of run ``top_pass7`` measured 0.518 ns within a domain,
+0.376 ns at crossing registers and 4.671 ns of insertion delay, flat at
+the slow corner.
 
 10 Power grid
 =============
@@ -562,7 +570,7 @@ with both corners loaded.
 After detailed routing, the two clock steps of section 9 and then the
 repair rounds fast, slow, slow, fast and slow run on the routed database,
 followed by up to two further slow rounds while a pin stays over a slew or
-capacitance limit. Each round reads the routed wires' parasitics from a
+capacitance limit, and by the SRAM output round below. Each round reads the routed wires' parasitics from a
 session of its own, scaled to the sign-off corner (capacitance times 1.12
 at the slow corner and 0.88 at the fast corner), repairs slew,
 capacitance, setup and hold, gives a standard-cell register whose clock
@@ -582,7 +590,13 @@ read were rejected by the detailed router as non-orthogonal (DRT-1010).
 The second fast round repairs the hold that the first one's new wires lost
 once routed (its own session had left +0.08 ns, and the extracted wires
 gave -0.05 ns). The rounds after it are slow, so that the wires of a fast
-round are checked at the slow corner. The rounds write the variant
+round are checked at the slow corner. The resizer sizes its repeaters for
+a straight wire, and ``sg13g2_buf_1`` repeaters routed round the lane quad
+drove up to 0.57 pF against their 0.3 pF limit, so ``sg13g2_buf_1`` and
+``sg13g2_buf_2`` are kept out of the rounds. A last round puts a
+``sg13g2_buf_4`` at every bank SRAM output loaded over 58 fF, about 90%
+of its limit, since sign-off's extraction reads about 1.5% more load on
+those nets than the flow's. The rounds write the variant
 ``eco``, which is the database that the top hands off. The lane's timing
 views are written from its extraction scaled in the same way, one corner
 a session.

@@ -38,4 +38,8 @@ Run                     Level    Stage reached  WNS     TNS     Hold    Overflow
 ``top_pass6`` (p6a)     bd_top   repair rounds  -1.630  -4.058  +0.009  0         n/a     n/a      sign-off
 ``top_pass6`` (p6b)     bd_top   repair rounds  n/a     n/a     -0.015  0         n/a     n/a      sign-off
 ``top_pass6`` (eco)     bd_top   repair rounds  +0.694  0.00    +0.055  0         0       841,790  sign-off
+``make_signoff2``       bd_lane  GDS            +0.215  0.00    +0.031  0         0       513,118  sign-off
+``make_signoff2``       bd_top   repair rounds  +0.904  0.00    +0.018  0         0       857,450  sign-off
+``top_pass7`` (r7)      bd_top   repair rounds  +0.880  0.00    +0.037  0         n/a     n/a      sign-off
+``top_pass7`` (eco)     bd_top   repair rounds  +0.880  0.00    +0.037  0         0       859,256  sign-off
 ======================  =======  =============  ======  ======  ======  ========  ======  =======  ========

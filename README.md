@@ -8,38 +8,39 @@ decode lanes (`bd_lane`), each with a tail-biting Viterbi decoder, a 256x64
 survivor SRAM and a CRC check against four RNTIs. Matching DCIs leave on an
 AXI4-Stream port, and the configuration sits behind APB3.
 
-![bd_top after the clock and repair rounds (run top_pass6): the bank column in the west with its channels, the spine, and the lane quad in the east with the survivor SRAMs along the channel between its rows; power straps hidden](runs/top_pass6.png)
+![bd_top after the clock and repair rounds (run top_pass7): the bank column in the west with its channels, the spine, and the lane quad in the east with the survivor SRAMs along the channel between its rows; power straps on TopMetal1 and TopMetal2 hidden](runs/top_pass7.png)
 
-The design is **not signed off**. The lane (`bd_lane`) has been taken to
-GDS and passes its sign-off run (`SIGNOFF PASS`, run `lane_full2`, and
-again when rebuilt from a clean checkout by `make signoff`, run
-`make_signoff1`). The top level (`bd_top`) is built by `make top-final`:
-the flow to GDS with the lane's views, then two clock steps and five repair
-rounds on the routed database, whose result (`eco`) is the database that
-the top hands off (run `top_pass6`). Every check of its sign-off run passes
-but electrical: setup and hold in both modes at every corner (+0.694 ns and
-+0.055 ns), routing, antennas, DRC, LVS, clocks, power and IR drop among
-them. Slack and record failed in that run only on pending rows of the pass
-before, now removed, and passed when run again. The electrical limits are
-open, with 15 pins over the slew limit and 24 over the capacitance limit at
-the slow corner: the pins of one detoured net by up to 89%, SRAM outputs by
-up to 18%, and the rest by at most 10%.
-Flat timing with the four lanes passes in both modes, with a clock insertion
-delay of 4.634 ns and skews of 0.647 ns within a domain and 0.522 ns at
-crossings. The top's utilization (29.6% against 50%) is also open. Every
-open item stands in `signoff/pending`.
+The top level (`bd_top`) and the lane (`bd_lane`) each pass their sign-off
+run: `SIGNOFF PASS` for the top in run `top_pass7` (30 checks, setup
++0.880 ns and hold +0.037 ns in both modes at every corner, no pin over a
+slew or capacitance limit, DRC and LVS clean) and for the lane with the
+same layout as `lane_full2` (29 checks). The top is built by
+`make top-final`: the flow to GDS with the lane's views, then two clock
+steps and the repair rounds on the routed database, whose result (`eco`)
+is the database that the top hands off. The design is **not signed off**
+as a whole, because two of the project's own checks still miss. Flat
+timing with the four lanes misses hold by 0.012 ns in mode `shift` at the
+fast corner on two APB registers, and passes the rest, with a clock
+insertion delay of 4.671 ns and skews of 0.518 ns within a domain and
+0.376 ns at crossings. The top's utilization is 29.6% against 50%. Both
+stand in `signoff/pending`. The top's sign-off passed on rounds run by
+`make top-eco` on the routed database of `make_signoff2`, not yet in one
+`make signoff` from a clean checkout.
 
-`make signoff` has run once end to end from a clean checkout (run
-`make_signoff1`, commit `c3e0956`, 3 hours): both levels were rebuilt to
-the figures of their earlier runs, and 7 of its 10 steps passed. The top's
-sign-off, placement check and flat timing failed there with the misses of
-`top_pass5`, which `top_pass6` then took up.
+`make signoff` has run end to end twice from a clean checkout. The second
+run (`make_signoff2`, commit `a1a99f2`, 3 hours 19 minutes) rebuilt both
+levels and passed 8 of its 11 steps; the lane passed its sign-off there.
+Its top missed the electrical limits on weak repeaters, its gate-level runs
+failed on a lane assertion that armed before reset, and flat timing missed
+hold by 0.0015 ns at one SRAM pin. `top_pass7` took these up on the same
+routed database with the commits that followed.
 
 The RTL is frozen at commit `d98f97b`, which registers each lane's
 `lane_idle` in the scheduler, the one change that the top's first pass
-(run `top_pass2`) called for. The die is 3574.08 x 2233.98 um (7.98 mm2,
-1.600:1), derived in section 7.2 of the specification, with bank channels
-of 110.04 um.
+(run `top_pass2`) called for. One later commit (`5a6e3e8`) changes only
+the lane's simulation assertions, which synthesis drops. The die is
+3574.08 x 2233.98 um (7.98 mm2, 1.600:1), derived in section 7.2 of the
+specification, with bank channels of 110.04 um.
 
 ## Targets and results
 
@@ -50,34 +51,32 @@ whose sources the run used.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Clock, lane | 7.234 ns, slow corner, 5% OCV | setup slack +0.215 ns, hold +0.031 ns (sign-off) | `lane_full2`, 9a6e28d |
-| Clock, top, setup | 7.234 ns, slow corner, 5% OCV | +0.694 ns (sign-off, every mode and corner) | `top_pass6`, 0e44850 |
-| Clock, top, hold | 0 ns, every corner | +0.055 ns (sign-off, every mode and corner) | `top_pass6`, 0e44850 |
-| Global route, top | no overflow | 0 overflow, 5.84 m of wire | `top_pass5`, 8357de1 |
-| Detailed route, top | no violation | 0 violations in every repair round; sign-off routing and antenna clean | `top_pass6`, 0e44850 |
-| DRC, top | no marker | 0 markers on the hand-off GDS (`eco`) | `top_pass6`, 0e44850 |
-| Slew and capacitance, top | Liberty and SDC limits | 15 slew and 24 capacitance pins over at the slow corner, 1 capacitance pin at the fast corner (open) | `top_pass6`, 0e44850 |
-| Throughput, 48 aggregation-24 decodes | 13,824 clk_vit cycles | 11,716 cycles (sign-off goal) | `top_pass3`, d03ef07 |
+| Clock, top, setup | 7.234 ns, slow corner, 5% OCV | +0.880 ns (sign-off, every mode and corner) | `top_pass7`, 69b7ea9 |
+| Clock, top, hold | 0 ns, every corner | +0.037 ns (sign-off, every mode and corner) | `top_pass7`, 69b7ea9 |
+| Global route, top | no overflow | 0 overflow, 5.85 m of wire | `make_signoff2`, a1a99f2 |
+| Detailed route, top | no violation | 0 violations in every repair round; sign-off routing and antenna clean | `top_pass7`, 69b7ea9 |
+| DRC, top | no marker | 0 markers on the hand-off GDS (`eco`) | `top_pass7`, 69b7ea9 |
+| Slew and capacitance, top | Liberty and SDC limits | no pin over at any corner (sign-off) | `top_pass7`, 69b7ea9 |
+| Throughput, 48 aggregation-24 decodes | 13,824 clk_vit cycles | 11,716 cycles (sign-off goal) | `top_pass7`, 69b7ea9 |
 | Lane utilization | 52% | 52.0% of the rows (flow) | `lane_full2`, 9a6e28d |
-| Top utilization | 50% | 29.6% of the rows, 32.5% with repair and tree cells (open) | `top_pass5`, 8357de1 |
+| Top utilization | 50% | 29.6% of the rows, 32.5% with repair and tree cells (open) | `make_signoff2`, a1a99f2 |
 | Outline | 1.6:1 | 3574.08 x 2233.98 um, 7.98 mm2 (1.5999:1) | `top_pass5`, 8357de1 |
 | Channels between lanes | at most 30 um | 20.16 um | `top_pass5`, 8357de1 |
-| Insertion delay | 5.1 ns | 4.634 ns flat, slow corner (lane alone 1.21 ns) | `top_pass6`, 0e44850 |
-| Skew in a domain | 0.7 ns | 0.647 ns in `clk_acc` flat, slow corner | `top_pass6`, 0e44850 |
-| Skew at crossings | 0.8 ns | 0.522 ns flat, slow corner | `top_pass6`, 0e44850 |
-| Flat timing | no negative slack | setup +0.115 ns (func, slow), hold +0.013 ns (func and shift, fast), +0.097 ns (shift, slow) | `top_pass6`, 0e44850 |
-| Static IR drop | 1.5% per level | top 0.15%, lane 0.13% (sign-off) | `top_pass6`, `lane_full2` |
-| Power | none | top 241.2 mW on the top bench workload (sign-off); lane 48.9 mW on its own bench | `top_pass6`, `lane_full2` |
+| Insertion delay | 5.1 ns | 4.671 ns flat, slow corner (lane alone 1.21 ns) | `top_pass7`, 69b7ea9 |
+| Skew in a domain | 0.7 ns | 0.518 ns flat, slow corner | `top_pass7`, 69b7ea9 |
+| Skew at crossings | 0.8 ns | 0.376 ns flat, slow corner | `top_pass7`, 69b7ea9 |
+| Flat timing | no negative slack | setup +0.115 ns (func, slow); hold +0.013 ns (func, fast), -0.012 ns (shift, fast, open) | `top_pass7`, 69b7ea9 |
+| Static IR drop | 1.5% per level | top 0.16%, lane 0.13% (sign-off) | `top_pass7`, `lane_full2` |
+| Power | none | top 245.6 mW on the top bench workload (sign-off); lane 48.9 mW on its own bench | `top_pass7`, `lane_full2` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `top_pass3`, d03ef07 |
 | Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `top_pass3`, d03ef07 |
 
-The top's sign-off run on the hand-off database (`top_pass6`) passed lock,
-design, size, placement, antenna, structure, crossings, equiv, grid,
-parasitics, corners, clocks, constrained, exceptions, sdc, bench, routing,
-macros, coverage, power, gatesim, ir, lvs, rtl, mutants, drc (no marker, 29
-minutes), levels and goals. Slack and record failed only on their pending
-rows, which are now removed; a run of those two checks alone then passed
-them, and the top's figures stand in `runs/signoff.csv`. Electrical is open
-with the figures above.
+The top's sign-off run on the hand-off database (`top_pass7`) passed every
+check: lock, design, size, placement, antenna, structure, crossings, equiv,
+grid, parasitics, electrical, slack, corners, bench, clocks, exceptions,
+constrained, sdc, routing, coverage, macros, power, gatesim, ir, lvs, rtl,
+mutants, drc (no marker, 32 minutes), levels and goals. It was run with
+`--record`, and the top's figures stand in `runs/signoff.csv`.
 
 ## Layout of the repository
 
