@@ -614,25 +614,26 @@ drove up to 0.57 pF against their 0.3 pF limit, so ``sg13g2_buf_1`` and
 ``sg13g2_buf_2`` are kept out of the rounds. The SRAM round puts a
 ``sg13g2_buf_4`` at every bank SRAM output loaded over 58 fF, about 90%
 of its limit, since sign-off's extraction reads about 1.5% more load on
-those nets than the flow's. A hold round at the fast corner comes last and
+those nets than the flow's. A hold round at the fast corner follows and
 puts a delay cell ahead of every endpoint under the margin of 0.08 ns,
 because the slow rounds and the SRAM round had left hold at +0.037 ns at
 sign-off (run ``top_pass7``). It adds no buffer on a shared net: a resizer
 hold buffer that took a branch off a register output sped up the register,
 and an SRAM data pin on another branch went from +0.088 to -0.008 ns once
 routed. The margin covers the difference between the flow's extraction and
-sign-off's. In every round the antenna repair works to cumulative ratio
+sign-off's. The routes of those delay cells left one repeater at 300.2 fF
+against its 300 fF limit at the slow corner at sign-off (run
+``make_signoff3``), which a fast round does not check, so a slow round
+follows it and takes the slow corner's loads back under the rounds' 20%
+margin, and a second hold round comes last; it finds nothing to do when
+the slow round changed nothing. In every round the antenna repair works to cumulative ratio
 limits 5% under the kit's, since its ratio margin leaves cumulative ratios
 alone and the kit's stricter antenna deck read four gates at 200.2 to 201.1
 against 200 where the flow's check read up to 199.5. The rounds write the
 variant ``eco``, which is the database that the top hands off. The lane's timing
 views are written from its extraction scaled in the same way, one corner
-a session. The lane's views are read with the SDC's 10 fF output load in
-place while the clock arrivals are measured, and the views' output tables
-then add that load a second time, as the top's own model did until the
-load was left out of it (+54 ps on one output at the slow corner). The
-lanes' clock-to-output arcs at the top are
-therefore late by about their output drivers' resistance times 10 fF,
-which is pessimistic for setup and optimistic for hold at the registers
-that the lanes feed. Flat timing reads the lanes' netlists and is not
-affected. The lane's views are not yet rewritten.
+a session, with the SDC's driving cells and output loads left out, as
+for the top's own model: with the 10 fF output load in place while the
+clock arrivals were measured, the views' output tables added it a second
+time (+54 ps on one of the top's outputs at the slow corner before the
+same change there).

@@ -192,10 +192,15 @@ export POST_DETAIL_ROUTE_TCL        = $(TOP_DIR)/post_detail_route.tcl
 # the slow corner (a repeater that a late round added drove 567 fF at
 # sign-off in top_pass6), and the conditional ones run while pins stay
 # over a limit. The SRAM round buffers the SRAM data outputs that come near
-# their limit (eco_sram_outputs.tcl). A hold round at the fast corner comes
-# last, since the rounds after the second fast one left hold at +0.037 ns at
-# sign-off against the margin of 0.08 ns (run top_pass7).
-export ECO_ROUNDS              = tree align fast slow slow fast slow slow_if slow_if sram hold
+# their limit (eco_sram_outputs.tcl). A hold round at the fast corner
+# follows, since the rounds after the second fast one left hold at +0.037 ns
+# at sign-off against the margin of 0.08 ns (run top_pass7). Its delay cells
+# and their routes left one repeater at 300.2 fF against 300 at the slow
+# corner at sign-off (run make_signoff3), which a fast round does not check:
+# a slow round takes the slow corner's limits back to its margin, and a
+# second hold round, which finds nothing to do if the slow round changed
+# nothing, restores the hold margin last.
+export ECO_ROUNDS              = tree align fast slow slow fast slow slow_if slow_if sram hold slow hold
 export ECO_TREE_TCL            = $(TOP_DIR)/eco_clock_tree.tcl
 export ECO_ALIGN_TCL           = $(TOP_DIR)/eco_clock_align.tcl
 export ECO_SRAM_TCL            = $(TOP_DIR)/eco_sram_outputs.tcl

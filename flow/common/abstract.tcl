@@ -4,7 +4,8 @@
 # One session for each corner (ABSTRACT_CORNER): with several corners loaded,
 # the fast view takes the slow clock-to-output and hides hold misses at the
 # top. The SDC is read with set_driving_cell ignored, because
-# write_timing_model would count the clock port's driver into every arc.
+# write_timing_model would count the clock port's driver into every arc,
+# and with set_load ignored, because the model's tables add the load.
 
 set corner $::env(ABSTRACT_CORNER)
 set stem   [expr {[info exists ::env(ABSTRACT_SOURCE)] && $::env(ABSTRACT_SOURCE) != "" ? $::env(ABSTRACT_SOURCE) : "6_final"}]
@@ -25,13 +26,19 @@ if { $stage >= 6 && [file exists $::env(RESULTS_DIR)/$stem.spef] } {
   estimate_parasitics -placement
 }
 
-# Constraints without input drivers
+# Constraints without input drivers or output loads. The SDC's output load
+# enters the delays computed while the SDC is read (its clock arrivals among
+# them), and write_timing_model's output tables would add it a second time.
 set ::clock_tree_built [expr {$stage >= 4}]
-rename ::set_driving_cell ::flow_set_driving_cell
-proc ::set_driving_cell {args} {}
+foreach command {set_driving_cell set_load} {
+  rename ::$command ::flow_$command
+  proc ::$command {args} {}
+}
 source $::env(TIMING_SDC_FILE)
-rename ::set_driving_cell ""
-rename ::flow_set_driving_cell ::set_driving_cell
+foreach command {set_driving_cell set_load} {
+  rename ::$command ""
+  rename ::flow_$command ::$command
+}
 if { $stage >= 4 } {
   set_propagated_clock [all_clocks]
 }
