@@ -199,6 +199,9 @@ module bd_lane #(
   // synthesis drops them. An edge is checked only when no reset has been
   // seen since the edge before it. A random power-up state could arm the
   // checks before the first reset, so they wait for a reset to be seen.
+  // check_armed itself starts random and nothing clears it before the first
+  // clk_vit edge unless rst_n falls first, so the checks also require
+  // reset_seen, which that same fall of rst_n sets.
   logic        reset_seen;
   logic        check_armed;
   logic        check_phase;
@@ -223,13 +226,13 @@ module bd_lane #(
     check_phase  <= acc_phase;
     check_beat   <= {beat_valid, beat_kind, beat_data};
     check_result <= {res_valid, res_data, lane_idle};
-    if (check_armed && !check_phase) begin
+    if (reset_seen && check_armed && !check_phase) begin
       assert ({beat_valid, beat_kind, beat_data} === check_beat)
         else $error("bd_lane: input register loaded on an edge without acc_phase");
       assert ({res_valid, res_data, lane_idle} === check_result)
         else $error("bd_lane: res_valid, res_data or lane_idle changed on an edge without acc_phase");
     end
-    if (check_armed && check_phase && check_result[37]) begin
+    if (reset_seen && check_armed && check_phase && check_result[37]) begin
       assert (!res_valid)
         else $error("bd_lane: res_valid high for more than one clk_acc cycle");
     end

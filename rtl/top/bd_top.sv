@@ -530,7 +530,9 @@ module bd_top (
   // those cycles. The check arms after the first edge seen out of reset,
   // because the gates run during reset and acc_phase resets high. A random
   // power-up state could arm it before the first reset, so it also waits
-  // for a reset to be seen.
+  // for a reset to be seen. phase_check_armed itself starts random, and with
+  // rst_core_n high from the start nothing clears it before the first edge,
+  // so the check also requires reset_seen.
   logic acc_toggle;
   logic acc_toggle_seen;
   logic phase_check_armed;
@@ -558,7 +560,7 @@ module bd_top (
       acc_toggle_seen   <= 1'b0;
       phase_check_armed <= 1'b0;
     end else begin
-      if (phase_check_armed && !test_mode) begin
+      if (reset_seen && phase_check_armed && !test_mode) begin
         acc_phase_after_edge : assert (!acc_edge_before || acc_phase);
         acc_phase_only_after_edge : assert (acc_edge_before || !acc_phase);
       end
