@@ -447,6 +447,13 @@ Item                                   Figure                           Run
 =====================================  ===============================  ==================
 Die area against the goal of 7.1 mm2   7.98 mm2                         ``top_pass7``
 Top utilization against 50%            29.6% of the rows                ``make_signoff2``
+Gate-level runs of the top             12 of 24 fail from one random    ``make_signoff3``
+                                       start on a simulation check
+                                       (fixed in ``ef26ed8``, not yet
+                                       rerun at sign-off)
+Capacitance at the slow corner         one pin at 300.2 fF against 300  ``make_signoff3``
+                                       (round order changed in
+                                       ``ee800d6``, not yet run)
 =====================================  ===============================  ==================
 
 The die was widened so that the spine can hold and route the top's logic.

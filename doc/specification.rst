@@ -28,13 +28,16 @@ plan.
 The RTL is frozen at commit ``d98f97b``. The first full pass of the top
 (run ``top_pass2``) called for one change, a register on each lane's
 ``lane_idle`` in the scheduler, which that commit makes. Later RTL changes
-are made as ECOs on the frozen design. Two later changes touch only
+are made as ECOs on the frozen design. Three later changes touch only
 simulation checks: the lane's ``acc_phase`` assertions arm only after a
 reset has been seen (commit ``5a6e3e8``), because a random power-up state
 in sign-off's gate-level runs armed them before the first reset (run
-``make_signoff2``), and the top's own ``acc_phase`` assertions wait for a
-reset in the same way (commit ``a321b72``). Neither level's synthesized
-netlist is changed by them apart from source attributes. The die that the floorplan and the
+``make_signoff2``), the top's own ``acc_phase`` assertions wait for a
+reset in the same way (commit ``a321b72``), and both also require the
+reset to have been seen at the edge they check (commit ``ef26ed8``),
+because their arming registers start random and one start left the lane's
+armed at the first edge (run ``make_signoff4``). Neither level's
+synthesized netlist is changed by them apart from source attributes. The die that the floorplan and the
 utilization targets give is 3574.08 x 2233.98 um (7.98 mm2), derived in
 section 7.2.
 

@@ -42,16 +42,21 @@ for tool in signoff openroad yosys verilator iverilog klayout sta; do
     command -v "$tool" >/dev/null || { echo "missing tool: $tool"; exit 1; }
 done
 
+# The flows run one after the other with 14 threads on the 15 cores, a fixed
+# count so that a run repeats; the top's thirteen repair rounds took 15 to
+# 22 minutes each with 8 threads (run make_signoff4).
+FLOW_THREADS=14
+
 # ============================================================================
 # Lane
 # ============================================================================
-step lane_flow     make lane-final lane-abstract FLOW_CORES=8
+step lane_flow     make lane-final lane-abstract FLOW_CORES=$FLOW_THREADS
 step lane_signoff  bash -c 'signoff run signoff/bd_lane.toml -j 8 --out build/signoff/bd_lane | tee build/signoff_run/lane_signoff.out; verdict build/signoff_run/lane_signoff.out'
 
 # ============================================================================
 # Top
 # ============================================================================
-step top_flow      make top-final FLOW_CORES=8
+step top_flow      make top-final FLOW_CORES=$FLOW_THREADS
 step top_signoff   bash -c 'signoff run signoff/bd_top.toml -j 8 --out build/signoff/bd_top | tee build/signoff_run/top_signoff.out; verdict build/signoff_run/top_signoff.out'
 
 # ============================================================================

@@ -20,9 +20,13 @@ skew 0.515 ns within a domain and 0.354 ns at crossings). Open, each in
 `signoff/pending` with its figure and cause:
 
 - gate-level runs of the top fail from one random start (seed 2) on a lane
-  simulation assertion whose check copies are not cleared by reset;
+  simulation assertion, at the first clock edge before any reset, because
+  its arming register starts random. Commit `ef26ed8` makes the checks wait
+  for a seen reset and the failing run then passes (run `make_signoff4`),
+  but no sign-off run has read a final database since;
 - one repeater is 0.2 fF over its 300 fF limit at the slow corner after the
-  last (fast) hold round;
+  last (fast) hold round. Commit `ee800d6` adds a slow round and a second
+  hold round after it, which have not yet run;
 - the die is 7.98 mm2 against the locked goal of 7.1 mm2, and the top's
   utilization 29.6% against 50%. Three attempts at the goal's outline
   missed at global route or placement (run `top_outline`): the spine lacks
@@ -35,10 +39,16 @@ after which the check passes on the hand-off database of `top_pass7`.
 Hand-off views and the chip team's datasheet are described in
 `doc/integration.rst`. No release has been made.
 
+A fourth `make signoff`, from a clean checkout of `ee800d6` (run
+`make_signoff4`), was stopped after 3 hours 52 minutes in the fifth of the
+top's thirteen repair rounds, which took 15 to 22 minutes each on this
+machine against about 5 in `make_signoff3`. The lane passed its sign-off
+again with the same figures; the top was not signed off in it.
+
 The RTL is frozen at commit `d98f97b`, which registers each lane's
 `lane_idle` in the scheduler, the one change that the top's first pass
-(run `top_pass2`) called for. Two later commits (`5a6e3e8`, `a321b72`) change only
-simulation assertions, which synthesis drops. The die is
+(run `top_pass2`) called for. Three later commits (`5a6e3e8`, `a321b72`,
+`ef26ed8`) change only simulation assertions, which synthesis drops. The die is
 3574.08 x 2233.98 um (7.98 mm2, 1.600:1), derived in section 7.2 of the
 specification, with bank channels of 110.04 um.
 
