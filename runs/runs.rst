@@ -50,4 +50,6 @@ Run                     Level    Stage reached  WNS     TNS     Hold    Overflow
 ``make_signoff3``       bd_top   repair rounds  +0.836  0.00    +0.055  0         0       859,480  sign-off
 ``make_signoff4``       bd_lane  GDS            +0.215  0.00    +0.031  0         0       513,118  sign-off
 ``make_signoff4`` (r4)  bd_top   repair round   -0.14   -0.31   n/a     n/a       n/a     n/a      flow
+``make_signoff5``       bd_lane  GDS            +0.215  0.00    +0.031  0         0       513,118  sign-off
+``make_signoff5`` (r13) bd_top   repair rounds  +0.18   0.00    +0.08   0         n/a     n/a      flow
 ======================  =======  =============  ======  ======  ======  ========  ======  =======  ========
