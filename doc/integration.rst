@@ -14,15 +14,16 @@ modem, built in IHP SG13G2 at 138.24 MHz. It is handed to the chip as one
 hard block. The eight 512x64 bank SRAMs and the four decode lanes
 (``bd_lane``, each with a 256x64 survivor SRAM) are placed and routed inside
 it, and the chip sees only its outline, pins and timing views. The hand-off
-database is the result of the repair rounds of run ``top_pass7`` (variant
-``eco``), on which the top's sign-off passed (``SIGNOFF PASS``, 30 checks).
+database is the result of the repair rounds (variant ``eco``) of run
+``make_signoff5``, which built both levels with ``make signoff`` from a clean
+checkout of commit ``ff7323a``. On it every check of the top's sign-off
+passes its items, and the die area stays open against its goal (section 13).
 The function at the ports and registers is given in the Mahonia-BD Interface
 Specification, and the clocking and floorplan in the Mahonia-BD
 Specification.
 
-Every figure names the run that made it. ``top_pass7`` (flat rerun with
-hand-off constraints) is ``make flat-timing`` on the database of
-``top_pass7``, read with the hand-off constraints of section 7.
+Every figure names the run that made it. Flat figures come from ``make
+flat-timing`` in that run, read with the hand-off constraints of section 7.
 
 2 Outline and layers
 ====================
@@ -126,26 +127,26 @@ followed by both resets.
 
 The insertion delays below are the late arrivals at every register and SRAM
 clock pin, counted from the clock's port and through the clock gates of
-``clk_acc`` and ``clk_fe``, flat with the four lanes (run ``top_pass7``, flat
-rerun with hand-off constraints). The ``clk_vit`` domain holds the lanes'
+``clk_acc`` and ``clk_fe``, flat with the four lanes (run
+``make_signoff5``). The ``clk_vit`` domain holds the lanes'
 registers. The limits are 5.1 ns of insertion, 0.7 ns of skew within a
 domain and 0.8 ns at crossings.
 
 =========  ======  ======  ===========  ===========  ========
 Clock      Corner  Sinks   Earliest ns  Latest ns    Skew ns
 =========  ======  ======  ===========  ===========  ========
-clk_vit    slow    14112   4.181        4.442        0.261
-clk_acc    slow    4910    4.110        4.625        0.515
-clk_fe     slow    165     4.300        4.511        0.210
-pclk       slow    706     3.805        4.088        0.283
-clk_vit    typ     14112   2.661        2.839        0.179
-clk_acc    typ     4910    2.620        2.991        0.372
-clk_fe     typ     165     2.688        2.860        0.173
-pclk       typ     706     2.353        2.562        0.209
-clk_vit    fast    14112   1.825        1.963        0.138
-clk_acc    fast    4910    1.786        2.076        0.290
-clk_fe     fast    165     1.817        1.961        0.144
-pclk       fast    706     1.572        1.739        0.168
+clk_vit    slow    14112   4.186        4.429        0.243
+clk_acc    slow    4910    4.062        4.612        0.550
+clk_fe     slow    165     4.177        4.220        0.043
+pclk       slow    706     3.845        4.103        0.258
+clk_vit    typ     14112   2.668        2.829        0.161
+clk_acc    typ     4910    2.591        3.000        0.408
+clk_fe     typ     165     2.635        2.676        0.041
+pclk       typ     706     2.384        2.594        0.210
+clk_vit    fast    14112   1.826        1.947        0.121
+clk_acc    fast    4910    1.762        2.095        0.334
+clk_fe     fast    165     1.796        1.834        0.038
+pclk       fast    706     1.597        1.778        0.181
 =========  ======  ======  ===========  ===========  ========
 
 The table below gives the capture minus launch arrival over the register
@@ -156,11 +157,11 @@ synchronizer. No register pair crosses from ``clk_fe`` to ``clk_vit``.
 ========  ========  ================  ================  ================
 Launch    Capture   Slow ns           Typical ns        Fast ns
 ========  ========  ================  ================  ================
-clk_vit   clk_acc   -0.239 to +0.358  -0.146 to +0.296  -0.106 to +0.223
-clk_vit   clk_fe    +0.034 to +0.244  -0.007 to +0.165  -0.035 to +0.108
-clk_acc   clk_vit   -0.288 to +0.267  -0.229 to +0.169  -0.178 to +0.123
-clk_acc   clk_fe    -0.051 to +0.270  -0.121 to +0.156  -0.133 to +0.105
-clk_fe    clk_acc   -0.270 to +0.099  -0.170 to +0.136  -0.130 to +0.147
+clk_vit   clk_acc   -0.205 to +0.370  -0.132 to +0.322  -0.096 to +0.256
+clk_vit   clk_fe    -0.065 to -0.022  -0.043 to -0.002  -0.043 to -0.006
+clk_acc   clk_vit   -0.222 to +0.261  -0.204 to +0.158  -0.177 to +0.111
+clk_acc   clk_fe    -0.143 to +0.102  -0.171 to +0.047  -0.173 to +0.036
+clk_fe    clk_acc   -0.124 to +0.165  -0.047 to +0.166  -0.038 to +0.166
 ========  ========  ================  ================  ================
 
 None of these figures rests on an estimate. Both levels, the lanes included,
@@ -196,42 +197,47 @@ the timer adds. Input delays are the budget plus the reference, with the
 reference as minimum, and output delays the budget less the reference, with
 its negative as minimum. The reference figures below are copied from the
 comment tables of the hand-off constraints, measured on the hand-off database
-of ``top_pass7`` with sign-off's extraction and the lanes' timing views.
+of ``make_signoff5`` with sign-off's extraction and the lanes' timing views.
 
 =======  =====  ============================  ========  ========  ========
 Clock    Mode   Counted from                  Slow ns   Typ ns    Fast ns
 =======  =====  ============================  ========  ========  ========
-clk_vit  func   port ``clk_vit``              4.0599    2.5635    1.7621
-clk_fe   func   port ``clk_vit`` (mean)       4.1662    2.6226    1.7862
-clk_fe   func   gate output (reference)       2.6550    1.6700    1.1414
-pclk     func   port ``pclk``                 3.7909    2.3587    1.5862
-tclk     shift  port ``tclk``                 4.4245    2.8239    1.9449
+clk_vit  func   port ``clk_vit``              4.0443    2.5516    1.7524
+clk_fe   func   port ``clk_vit`` (mean)       3.9931    2.5283    1.7312
+clk_fe   func   gate output (reference)       2.4830    1.5710    1.0800
+pclk     func   port ``pclk``                 3.8088    2.3713    1.5977
+tclk     shift  port ``tclk``                 4.3689    2.7984    1.9312
 =======  =====  ============================  ========  ========  ========
 
-At the slow corner, for example, a soft symbol may arrive up to 17.1662 ns
-(13.0 + 4.1662) after the ``clk_vit`` edge at the port that starts its
-``clk_fe`` cycle, and must stay stable until 4.1662 ns after the edge that
+At the slow corner, for example, a soft symbol may arrive up to 16.9931 ns
+(13.0 + 3.9931) after the ``clk_vit`` edge at the port that starts its
+``clk_fe`` cycle, and must stay stable until 3.9931 ns after the edge that
 captures it.
 
 Flat timing (``scripts/flat_timing.tcl``) reads these same hand-off
-constraints, and all six of its checks pass, as listed below (run
-``top_pass7``, flat rerun with hand-off constraints).
+constraints, and all nine of its checks pass, the six listed below and the
+clock checks of section 6 at each corner (run ``make_signoff5``). The worst
+setup path in mode ``func`` at the slow corner is the recovery of
+``u_sched.result_data[46]`` from the core reset synchronizer. The worst data
+setup path in the top's sign-off has +0.434 ns.
 
 =====  ======  ==========  =========
 Mode   Corner  Setup ns    Hold ns
 =====  ======  ==========  =========
-func   slow    +0.3171     +0.1439
-func   fast    +2.6804     +0.0349
-shift  slow    +12.571     +0.1439
-shift  fast    +19.2042    +0.0349
+func   slow    +0.1823     +0.1769
+func   typ     +2.373      +0.0984
+func   fast    +2.7545     +0.0349
+shift  slow    +12.6624    +0.0977
+shift  typ     +16.9095    +0.0984
+shift  fast    +19.2541    +0.0349
 =====  ======  ==========  =========
 
 The top's sign-off and the repair rounds time the ports against the one
 register nearest that mean, with the late or early derate on its arrival, so
 their port slacks differ from those of the hand-off constraints by about 5%
 of that arrival (some 0.2 ns at the slow corner). The top's sign-off of
-``top_pass7`` read setup +0.880 ns and hold +0.037 ns over both modes and all
-three corners.
+``make_signoff5`` read setup +0.182 ns and hold +0.051 ns over both modes and
+all three corners.
 
 8 Resets and modes
 ==================
@@ -320,8 +326,8 @@ the set that the core is using.
 =======
 
 Every flop is a scan flop. The 20 chains are listed below with the lengths
-traced by the scan shift runs of ``top_pass7`` (``make scan-shift-top`` and
-``make scan-shift-lane``).
+traced by the scan shift runs of ``make_signoff5`` (``make scan-shift-top``
+and ``make scan-shift-lane``).
 
 =====================  ======  ========================  ===========================
 Chains                 Count   Flops per chain           Ports
@@ -386,21 +392,22 @@ measured. The SPEF scales capacitance in its header (``*C_UNIT`` 1.12 PF
 slow, 1 typical, 0.88 fast), which the reader must honour.
 
 ``make handoff-check`` compares the abstract LEF with the routed database,
-and the model's arcs of 24 ports spread over the interfaces (76 arcs a
+and the model's arcs of 24 ports spread over the interfaces (77 arcs a
 corner) with flat timing of the top and its lanes, to a tolerance of 30 ps.
-Run on the views of ``top_pass7``, the LEF passed all 7 of its items
+Run on the views of ``make_signoff5``, the LEF passed all 7 of its items
 (outline, side, layer and shape of the 247 signal pins, supply pins,
 obstructions) and the model passed at every corner, as listed below.
 
-======  ====  ======  ================================  ===============================
-Corner  Arcs  Over    Largest difference, streams       Largest difference, APB
+======  ====  ======  ==================================  ===============================
+Corner  Arcs  Over    Largest difference, streams         Largest difference, APB
               30 ps
-======  ====  ======  ================================  ===============================
-slow    76    0       -2.8 ps, ``m_dci_tvalid`` fall    -1.4 ps, ``apb_pslverr`` rise
-typ     76    0       -3.5 ps, ``m_dci_tvalid`` fall    -1.4 ps, ``apb_pslverr`` rise
-fast    76    0       -2.3 ps, ``m_dci_tlast`` fall     -1.2 ps, ``apb_pslverr`` rise
-======  ====  ======  ================================  ===============================
+======  ====  ======  ==================================  ===============================
+slow    77    0       -7.7 ps, ``m_dci_tdata[45]`` rise   -2.1 ps, ``apb_prdata[31]`` rise
+typ     77    0       -4.3 ps, ``m_dci_tvalid`` rise      -2.3 ps, ``apb_prdata[31]`` rise
+fast    77    0       -3.8 ps, ``m_dci_tvalid`` rise      -2.3 ps, ``apb_prdata[31]`` rise
+======  ====  ======  ==================================  ===============================
 
+The differences are on clock-to-output arcs.
 The first model missed by up to 54 ps on the clock-to-output arcs of the
 APB outputs and ``s_llr_tready`` at the slow corner. The SDC's 10 fF output
 load was in place while the SDC measured the clock arrivals, the tool kept
@@ -414,20 +421,20 @@ moved and on a model with one setup arc of ``s_llr_tvalid`` moved by 90 ps.
 ====================
 
 The power and static IR drop of the top are listed below, from the top's
-sign-off of run ``top_pass7`` in mode ``func`` at the typical corner, on the
+sign-off of run ``make_signoff5`` in mode ``func`` at the typical corner, on the
 top testbench's workload of 517 us.
 
-==================================  ==================  ===============
+==================================  ==================  =================
 Figure                              Value               Run
-==================================  ==================  ===============
-Total power                         245.61 mW           ``top_pass7``
-Four lanes, at their own run's      4 x 48.91 mW        ``lane_full2``
+==================================  ==================  =================
+Total power                         245.57 mW           ``make_signoff5``
+Four lanes, at their own run's      4 x 48.91 mW        ``make_signoff5``
 figure
-Top's own cells and bank SRAMs      49.98 mW            ``top_pass7``
-Static IR drop, VDD (limit 1.5%)    0.159%, 1.91 mV     ``top_pass7``
-Static IR drop, VSS (limit 1.5%)    0.100%, 1.2 mV      ``top_pass7``
-Static IR drop, lane (limit 1.5%)   0.13%               ``lane_full2``
-==================================  ==================  ===============
+Top's own cells and bank SRAMs      49.93 mW            ``make_signoff5``
+Static IR drop, VDD (limit 1.5%)    0.126%, 1.51 mV     ``make_signoff5``
+Static IR drop, VSS (limit 1.5%)    0.103%, 1.24 mV     ``make_signoff5``
+Static IR drop, lane (limit 1.5%)   0.135%, 1.61 mV     ``make_signoff5``
+==================================  ==================  =================
 
 The total draws about 205 mA at 1.20 V. Activity comes from a simulation
 without cell delays, so glitch power is left out. The IR drops assume ideal
@@ -437,32 +444,27 @@ of the 3% that the block shares out between the top and the lanes.
 13 Status
 =========
 
-The block is not signed off as a whole. ``make signoff`` has not been run as
-one command on the newest commit, and the top's sign-off passed on repair
-rounds run by ``make top-eco`` on the routed database of run
-``make_signoff2``. The items below stay open.
+The block is not signed off, because its die is over the goal that the
+specification locks. ``make signoff`` ran as one command from a clean
+checkout of ``ff7323a`` (run ``make_signoff5``). The lane passed its
+sign-off, and every check of the top passed its items. The top's verdict in
+that run was still a failure, because two pending rows had nothing left
+under them and its figures had moved from the record. Both were brought up
+to date after the run. The items below stay open.
 
 =====================================  ===============================  ==================
 Item                                   Figure                           Run
 =====================================  ===============================  ==================
-Die area against the goal of 7.1 mm2   7.98 mm2                         ``top_pass7``
-Top utilization against 50%            29.6% of the rows                ``make_signoff2``
-Gate-level runs of the top             12 of 24 fail from one random    ``make_signoff3``
-                                       start on a simulation check
-                                       (fixed in ``ef26ed8``, not yet
-                                       rerun at sign-off)
-Capacitance at the slow corner         one pin at 300.2 fF against 300  ``make_signoff3``
-                                       (round order changed in
-                                       ``ee800d6``, not yet run)
+Die area against the goal of 7.1 mm2   7.98 mm2                         ``make_signoff5``
+Top utilization against 50%            29.6% of the rows                ``make_signoff5``
 =====================================  ===============================  ==================
 
 The die was widened so that the spine can hold and route the top's logic.
 An earlier flat hold miss (-0.012 ns, mode ``shift``, fast corner) counted
 the port budgets from the mean over every register, the lanes' included,
-and the rerun with the hand-off constraints passes. A stricter copy of
-the kit's antenna deck, which is not part of sign-off, found four gates at
-cumulative ratios of 200.2 to 201.1 against 200 on the hand-off GDS (run
-``top_pass7``).
+and flat timing with the hand-off constraints passes. A stricter copy of the
+kit's antenna deck, which is not part of sign-off, found no marker on the
+hand-off GDS of ``make_signoff5``.
 
 Not made or not run for the hand-off are a chip-level supply connection,
 flat clock figures for ``tclk``, a scan trace of

@@ -15,41 +15,42 @@ figures come from the flow's own reports, from ``signoff``, or from a
 session of the project's own that reads one corner at a time with the
 sign-off modes' constraints and placement parasitics (estimate).
 
-======================  =======  =============  ======  ======  ======  ========  ======  =======  ========
-Run                     Level    Stage reached  WNS     TNS     Hold    Overflow  DRC     Area     Source
-======================  =======  =============  ======  ======  ======  ========  ======  =======  ========
-``lane_synth_bfly``     bd_lane  synthesis      n/a     n/a     n/a     n/a       n/a     395,189  flow
-``lane_trial1``         bd_lane  global route   0.00    0.00    +0.05   0         n/a     517,700  flow
-``lane_full1``          bd_lane  GDS            +0.158  0.00    -0.033  0         0       514,439  sign-off
-``lane_full2``          bd_lane  GDS            +0.215  0.00    +0.031  0         0       513,118  sign-off
-``top_grt_trial``       bd_top   global route   n/a     n/a     n/a     77,792    n/a     n/a      flow
-``top_place1``          bd_top   placement      -0.27   -5.85   n/a     n/a       n/a     732,300  flow
-``top_place_density``   bd_top   global route   n/a     n/a     n/a     15,627    n/a     n/a      flow
-``top_run1``            bd_top   clock tree     +0.33   0.00    -1.83   n/a       n/a     n/a      estimate
-``top_pass2``           bd_top   GDS            +0.40   0.00    -0.46   18,911    20,971  n/a      estimate
-``top_floorplan2``      bd_top   global route   n/a     n/a     n/a     1,139     n/a     n/a      flow
-``top_pass3``           bd_top   GDS            -1.95   -245.4  -0.073  299       852     828,261  sign-off
-``top_pass4`` (p4a)     bd_top   GDS            -0.039  -0.084  -0.382  0         1       835,070  sign-off
-``top_pass4`` (rounds)  bd_top   repair rounds  +0.268  0.00    +0.035  0         n/a     845,020  sign-off
-``top_pass5`` (base)    bd_top   GDS            n/a     n/a     n/a     0         0       n/a      sign-off
-``top_pass5`` (eco)     bd_top   repair rounds  -1.082  -3.052  -0.227  0         0       840,470  sign-off
-``make_signoff1``       bd_lane  GDS            +0.215  0.00    +0.031  0         0       513,118  sign-off
-``make_signoff1``       bd_top   repair rounds  -1.082  -3.052  -0.227  0         0       840,470  sign-off
-``top_pass6`` (p6a)     bd_top   repair rounds  -1.630  -4.058  +0.009  0         n/a     n/a      sign-off
-``top_pass6`` (p6b)     bd_top   repair rounds  n/a     n/a     -0.015  0         n/a     n/a      sign-off
-``top_pass6`` (eco)     bd_top   repair rounds  +0.694  0.00    +0.055  0         0       841,790  sign-off
-``make_signoff2``       bd_lane  GDS            +0.215  0.00    +0.031  0         0       513,118  sign-off
-``make_signoff2``       bd_top   repair rounds  +0.904  0.00    +0.018  0         0       857,450  sign-off
-``top_pass7`` (r7)      bd_top   repair rounds  +0.880  0.00    +0.037  0         n/a     n/a      sign-off
-``top_pass7`` (eco)     bd_top   repair rounds  +0.880  0.00    +0.037  0         0       859,256  sign-off
-``top_outline`` (a1)    bd_top   global route   +0.04   n/a     n/a     28,668    n/a     742,724  flow
-``top_outline`` (a2)    bd_top   global route   +0.01   n/a     n/a     19,773    n/a     737,326  flow
-``top_outline`` (a3)    bd_top   placement      n/a     n/a     n/a     n/a       n/a     n/a      flow
-``top_hold_round``      bd_top   repair round   n/a     n/a     +0.080  0         n/a     n/a      flow
-``make_signoff3``       bd_lane  GDS            +0.215  0.00    +0.031  0         0       513,118  sign-off
-``make_signoff3``       bd_top   repair rounds  +0.836  0.00    +0.055  0         0       859,480  sign-off
-``make_signoff4``       bd_lane  GDS            +0.215  0.00    +0.031  0         0       513,118  sign-off
-``make_signoff4`` (r4)  bd_top   repair round   -0.14   -0.31   n/a     n/a       n/a     n/a      flow
-``make_signoff5``       bd_lane  GDS            +0.215  0.00    +0.031  0         0       513,118  sign-off
-``make_signoff5`` (r13) bd_top   repair rounds  +0.18   0.00    +0.08   0         n/a     n/a      flow
-======================  =======  =============  ======  ======  ======  ========  ======  =======  ========
+=======================  =======  =============  ======  ======  ======  ========  ======  =======  ========
+Run                      Level    Stage reached  WNS     TNS     Hold    Overflow  DRC     Area     Source
+=======================  =======  =============  ======  ======  ======  ========  ======  =======  ========
+``lane_synth_bfly``      bd_lane  synthesis      n/a     n/a     n/a     n/a       n/a     395,189  flow
+``lane_trial1``          bd_lane  global route   0.00    0.00    +0.05   0         n/a     517,700  flow
+``lane_full1``           bd_lane  GDS            +0.158  0.00    -0.033  0         0       514,439  sign-off
+``lane_full2``           bd_lane  GDS            +0.215  0.00    +0.031  0         0       513,118  sign-off
+``top_grt_trial``        bd_top   global route   n/a     n/a     n/a     77,792    n/a     n/a      flow
+``top_place1``           bd_top   placement      -0.27   -5.85   n/a     n/a       n/a     732,300  flow
+``top_place_density``    bd_top   global route   n/a     n/a     n/a     15,627    n/a     n/a      flow
+``top_run1``             bd_top   clock tree     +0.33   0.00    -1.83   n/a       n/a     n/a      estimate
+``top_pass2``            bd_top   GDS            +0.40   0.00    -0.46   18,911    20,971  n/a      estimate
+``top_floorplan2``       bd_top   global route   n/a     n/a     n/a     1,139     n/a     n/a      flow
+``top_pass3``            bd_top   GDS            -1.95   -245.4  -0.073  299       852     828,261  sign-off
+``top_pass4`` (p4a)      bd_top   GDS            -0.039  -0.084  -0.382  0         1       835,070  sign-off
+``top_pass4`` (rounds)   bd_top   repair rounds  +0.268  0.00    +0.035  0         n/a     845,020  sign-off
+``top_pass5`` (base)     bd_top   GDS            n/a     n/a     n/a     0         0       n/a      sign-off
+``top_pass5`` (eco)      bd_top   repair rounds  -1.082  -3.052  -0.227  0         0       840,470  sign-off
+``make_signoff1``        bd_lane  GDS            +0.215  0.00    +0.031  0         0       513,118  sign-off
+``make_signoff1``        bd_top   repair rounds  -1.082  -3.052  -0.227  0         0       840,470  sign-off
+``top_pass6`` (p6a)      bd_top   repair rounds  -1.630  -4.058  +0.009  0         n/a     n/a      sign-off
+``top_pass6`` (p6b)      bd_top   repair rounds  n/a     n/a     -0.015  0         n/a     n/a      sign-off
+``top_pass6`` (eco)      bd_top   repair rounds  +0.694  0.00    +0.055  0         0       841,790  sign-off
+``make_signoff2``        bd_lane  GDS            +0.215  0.00    +0.031  0         0       513,118  sign-off
+``make_signoff2``        bd_top   repair rounds  +0.904  0.00    +0.018  0         0       857,450  sign-off
+``top_pass7`` (r7)       bd_top   repair rounds  +0.880  0.00    +0.037  0         n/a     n/a      sign-off
+``top_pass7`` (eco)      bd_top   repair rounds  +0.880  0.00    +0.037  0         0       859,256  sign-off
+``top_outline`` (a1)     bd_top   global route   +0.04   n/a     n/a     28,668    n/a     742,724  flow
+``top_outline`` (a2)     bd_top   global route   +0.01   n/a     n/a     19,773    n/a     737,326  flow
+``top_outline`` (a3)     bd_top   placement      n/a     n/a     n/a     n/a       n/a     n/a      flow
+``top_hold_round``       bd_top   repair round   n/a     n/a     +0.080  0         n/a     n/a      flow
+``make_signoff3``        bd_lane  GDS            +0.215  0.00    +0.031  0         0       513,118  sign-off
+``make_signoff3``        bd_top   repair rounds  +0.836  0.00    +0.055  0         0       859,480  sign-off
+``make_signoff4``        bd_lane  GDS            +0.215  0.00    +0.031  0         0       513,118  sign-off
+``make_signoff4`` (r4)   bd_top   repair round   -0.14   -0.31   n/a     n/a       n/a     n/a      flow
+``make_signoff5``        bd_lane  GDS            +0.215  0.00    +0.031  0         0       513,118  sign-off
+``make_signoff5`` (r13)  bd_top   repair rounds  +0.18   0.00    +0.08   0         n/a     n/a      flow
+``make_signoff5``        bd_top   repair rounds  +0.182  0.00    +0.051  0         0       858,382  sign-off
+=======================  =======  =============  ======  ======  ======  ========  ======  =======  ========
