@@ -53,4 +53,6 @@ Run                      Level    Stage reached  WNS     TNS     Hold    Overflo
 ``make_signoff5``        bd_lane  GDS            +0.215  0.00    +0.031  0         0       513,118  sign-off
 ``make_signoff5`` (r13)  bd_top   repair rounds  +0.18   0.00    +0.08   0         n/a     n/a      flow
 ``make_signoff5``        bd_top   repair rounds  +0.182  0.00    +0.051  0         0       858,382  sign-off
+``make_signoff6``        bd_lane  GDS            +0.215  0.00    +0.031  0         0       513,118  sign-off
+``make_signoff6``        bd_top   repair rounds  +0.182  0.00    +0.051  0         0       858,382  sign-off
 =======================  =======  =============  ======  ======  ======  ========  ======  =======  ========
