@@ -15,9 +15,18 @@ hard block. The eight 512x64 bank SRAMs and the four decode lanes
 (``bd_lane``, each with a 256x64 survivor SRAM) are placed and routed inside
 it, and the chip sees only its outline, pins and timing views. The hand-off
 database is the result of the repair rounds (variant ``eco``) of run
-``make_signoff5``, which built both levels with ``make signoff`` from a clean
-checkout of commit ``ff7323a``. On it every check of the top's sign-off
-passes its items, and the die area stays open against its goal (section 13).
+``make_signoff6``, which built both levels with ``make signoff`` from a clean
+checkout of commit ``0430ba8``, the release commit of version 1.0. On it the
+top's sign-off passes every check but the die-area goal, which stays open
+(section 13).
+
+Run ``make_signoff6`` has the same design and flow files as the run before
+it, ``make_signoff5`` (commit ``ff7323a``), and every figure that was
+compared between the two is equal: each timing report of both levels'
+sign-off byte for byte, each repair round's extraction report, the sign-off
+figures of power, IR drop, area and wire, the flat clock figures at the slow
+corner, the flat-timing checks and the layout picture. Figures below that
+name ``make_signoff5`` were read in that run only.
 The function at the ports and registers is given in the Mahonia-BD Interface
 Specification, and the clocking and floorplan in the Mahonia-BD
 Specification.
@@ -128,8 +137,9 @@ followed by both resets.
 The insertion delays below are the late arrivals at every register and SRAM
 clock pin, counted from the clock's port and through the clock gates of
 ``clk_acc`` and ``clk_fe``, flat with the four lanes (run
-``make_signoff5``). The ``clk_vit`` domain holds the lanes'
-registers. The limits are 5.1 ns of insertion, 0.7 ns of skew within a
+``make_signoff5``; ``make_signoff6`` read the same 4.612 ns of insertion,
+0.550 ns of skew within a domain and 0.370 ns at crossings at the slow
+corner). The ``clk_vit`` domain holds the lanes' registers. The limits are 5.1 ns of insertion, 0.7 ns of skew within a
 domain and 0.8 ns at crossings.
 
 =========  ======  ======  ===========  ===========  ========
@@ -216,7 +226,10 @@ captures it.
 
 Flat timing (``scripts/flat_timing.tcl``) reads these same hand-off
 constraints, and all nine of its checks pass, the six listed below and the
-clock checks of section 6 at each corner (run ``make_signoff5``). The worst
+clock checks of section 6 at each corner (runs ``make_signoff5`` and
+``make_signoff6``; the table is that of ``make_signoff5``, and
+``make_signoff6`` read the same +0.1823 ns of setup in mode ``func`` at the
+slow corner and +0.0349 ns of hold at the fast corner). The worst
 setup path in mode ``func`` at the slow corner is the recovery of
 ``u_sched.result_data[46]`` from the core reset synchronizer. The worst data
 setup path in the top's sign-off has +0.434 ns.
@@ -236,8 +249,8 @@ The top's sign-off and the repair rounds time the ports against the one
 register nearest that mean, with the late or early derate on its arrival, so
 their port slacks differ from those of the hand-off constraints by about 5%
 of that arrival (some 0.2 ns at the slow corner). The top's sign-off of
-``make_signoff5`` read setup +0.182 ns and hold +0.051 ns over both modes and
-all three corners.
+``make_signoff6`` read setup +0.182 ns and hold +0.051 ns over both modes and
+all three corners, as did that of ``make_signoff5``.
 
 8 Resets and modes
 ==================
@@ -327,7 +340,8 @@ the set that the core is using.
 
 Every flop is a scan flop. The 20 chains are listed below with the lengths
 traced by the scan shift runs of ``make_signoff5`` (``make scan-shift-top``
-and ``make scan-shift-lane``).
+and ``make scan-shift-lane``). Those of ``make_signoff6`` passed all 48 and
+all 10 of their items as well.
 
 =====================  ======  ========================  ===========================
 Chains                 Count   Flops per chain           Ports
@@ -396,7 +410,9 @@ and the model's arcs of 24 ports spread over the interfaces (77 arcs a
 corner) with flat timing of the top and its lanes, to a tolerance of 30 ps.
 Run on the views of ``make_signoff5``, the LEF passed all 7 of its items
 (outline, side, layer and shape of the 247 signal pins, supply pins,
-obstructions) and the model passed at every corner, as listed below.
+obstructions) and the model passed at every corner, as listed below. On
+those of ``make_signoff6`` the check passed again, 77 of 77 arcs at each
+corner, with the same largest difference at the slow corner.
 
 ======  ====  ======  ==================================  ===============================
 Corner  Arcs  Over    Largest difference, streams         Largest difference, APB
@@ -421,19 +437,20 @@ moved and on a model with one setup arc of ``s_llr_tvalid`` moved by 90 ps.
 ====================
 
 The power and static IR drop of the top are listed below, from the top's
-sign-off of run ``make_signoff5`` in mode ``func`` at the typical corner, on the
-top testbench's workload of 517 us.
+sign-off of runs ``make_signoff5`` and ``make_signoff6`` in mode ``func`` at
+the typical corner, on the top testbench's workload of 517 us. Each row
+names the run in which it was read; the rows read in both were equal.
 
 ==================================  ==================  =================
 Figure                              Value               Run
 ==================================  ==================  =================
-Total power                         245.57 mW           ``make_signoff5``
+Total power                         245.57 mW           ``make_signoff6``
 Four lanes, at their own run's      4 x 48.91 mW        ``make_signoff5``
 figure
 Top's own cells and bank SRAMs      49.93 mW            ``make_signoff5``
-Static IR drop, VDD (limit 1.5%)    0.126%, 1.51 mV     ``make_signoff5``
+Static IR drop, VDD (limit 1.5%)    0.126%, 1.51 mV     ``make_signoff6``
 Static IR drop, VSS (limit 1.5%)    0.103%, 1.24 mV     ``make_signoff5``
-Static IR drop, lane (limit 1.5%)   0.135%, 1.61 mV     ``make_signoff5``
+Static IR drop, lane (limit 1.5%)   0.135%, 1.61 mV     ``make_signoff6``
 ==================================  ==================  =================
 
 The total draws about 205 mA at 1.20 V. Activity comes from a simulation
@@ -446,17 +463,17 @@ of the 3% that the block shares out between the top and the lanes.
 
 The block is not signed off, because its die is over the goal that the
 specification locks. ``make signoff`` ran as one command from a clean
-checkout of ``ff7323a`` (run ``make_signoff5``). The lane passed its
-sign-off, and every check of the top passed its items. The top's verdict in
-that run was still a failure, because two pending rows had nothing left
-under them and its figures had moved from the record. Both were brought up
-to date after the run. The items below stay open.
+checkout of ``0430ba8`` (run ``make_signoff6``). The lane's verdict was
+``SIGNOFF PASS`` and the top's ``SIGNOFF OPEN``: 30 checks passed, the
+record check among them, and only the die-area goal open. The items below
+stay open, each listed in the block's pending list with its figure and
+cause.
 
 =====================================  ===============================  ==================
 Item                                   Figure                           Run
 =====================================  ===============================  ==================
-Die area against the goal of 7.1 mm2   7.98 mm2                         ``make_signoff5``
-Top utilization against 50%            29.6% of the rows                ``make_signoff5``
+Die area against the goal of 7.1 mm2   7.98 mm2                         ``make_signoff6``
+Top utilization against 50%            29.6% of the rows                ``make_signoff6``
 =====================================  ===============================  ==================
 
 The die was widened so that the spine can hold and route the top's logic.

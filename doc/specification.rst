@@ -38,7 +38,7 @@ reset to have been seen at the edge they check (commit ``ef26ed8``),
 because their arming registers start random and one start left the lane's
 armed at the first edge (run ``make_signoff4``). Neither level's
 synthesized netlist is changed by them apart from source attributes, and
-all 24 gate-level runs of the top pass with them (run ``make_signoff5``).
+all 24 gate-level runs of the top pass with them (runs ``make_signoff5`` and ``make_signoff6``).
 The die that the floorplan and the
 utilization targets give is 3574.08 x 2233.98 um (7.98 mm2), derived in
 section 7.2.

@@ -22,9 +22,31 @@ top_flow          PASS    216 min, with the same rounds as ``make_signoff5``
 top_signoff       OPEN    61 min; ``SIGNOFF OPEN``, 30 checks passed, the
                           die-area goal open and listed
 fourstate         PASS
+lane_floorplan    PASS    52.0% of the rows
+top_floorplan     FAIL    35 of 36, utilization 29.6% (listed)
+scan_shift_lane   PASS    10 of 10
+scan_shift_top    PASS    48 of 48, 10 min
+handoff_sdc       PASS    6 min
+flat_timing       PASS    9 of 9, 11 min; insertion 4.612 ns, skew 0.550 ns
+                          within a domain and 0.370 ns at crossings
+handoff           PASS    8 min
+handoff_check     PASS    4 min; timing model 77 of 77 arcs at each corner,
+                          largest difference 7.7 ps (``m_dci_tdata[45]``,
+                          slow)
 ================  ======  =====================================================
 
-The remaining steps had not ended when this record was written.
+The whole command took about 6 hours 16 minutes and ended with ``make
+signoff: 1 of 13 steps failed, 1 open on listed rows``. The failing step is
+the project's floorplan check of the top on its utilization, which
+``signoff/pending`` lists as ``top_utilization``; the open one is the top's
+sign-off on its die-area goal.
+
+.. image:: make_signoff6.png
+   :alt: bd_top of this run after its repair rounds, power straps and pins on
+         TopMetal1 and TopMetal2 hidden
+
+The layout picture that this run wrote is byte for byte the one of
+``make_signoff5``.
 
 Both levels came out as in ``make_signoff5``. Each repair round's own
 extraction report matched that run's line for line apart from the build

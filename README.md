@@ -8,27 +8,22 @@ decode lanes (`bd_lane`), each with a tail-biting Viterbi decoder, a 256x64
 survivor SRAM and a CRC check against four RNTIs. Matching DCIs leave on an
 AXI4-Stream port, and the configuration sits behind APB3.
 
-![bd_top after the clock and repair rounds (run make_signoff5): the bank column in the west with its channels, the spine, and the lane quad in the east with the survivor SRAMs along the channel between its rows; power straps and pins on TopMetal1 and TopMetal2 hidden](runs/make_signoff5.png)
+![bd_top after the clock and repair rounds (run make_signoff6): the bank column in the west with its channels, the spine, and the lane quad in the east with the survivor SRAMs along the channel between its rows; power straps and pins on TopMetal1 and TopMetal2 hidden](runs/make_signoff6.png)
 
 The design is **not signed off**: the top's die is over its locked goal.
-`make signoff` ran end to end from a clean checkout of commit `ff7323a`
-(run `make_signoff5`, 6 hours 35 minutes with 14 threads a flow) and rebuilt both
-levels to GDS, the top's thirteen repair rounds included. The lane passed its
-sign-off (`SIGNOFF PASS`). On the top, every check passed its items, setup
-+0.182 ns and hold +0.051 ns over both modes and every corner, DRC and LVS
-clean, no pin over a slew, capacitance or fanout limit, and all 24
-gate-level runs. Flat timing with the four lanes passed all nine of its
-checks (insertion 4.612 ns, skew 0.550 ns within a domain and 0.370 ns at
-crossings). Every own check passed except the top's utilization, which is
-listed.
-
-That run's top verdict was `SIGNOFF FAIL` for reasons of bookkeeping alone:
-the pending rows of the gate-level and capacitance misses of `make_signoff3`
-had nothing left under them, and the run's figures moved from those recorded
-in `runs/signoff.csv`. Both rows were removed, and the top's sign-off was run
-again on the same build with `--record`, which gave `SIGNOFF OPEN`, 29
-checks passed and the goals open. Open,
-each in `signoff/pending` with its figure and cause:
+`make signoff` ran end to end from a clean checkout of commit `0430ba8`, the
+release commit (run `make_signoff6`, 6 hours 16 minutes with 14 threads a
+flow), and rebuilt both levels to GDS, the top's thirteen repair rounds
+included. The lane passed its sign-off (`SIGNOFF PASS`). The top's verdict
+was `SIGNOFF OPEN`, with 30 checks passed and only the die-area goal open:
+setup +0.182 ns and hold +0.051 ns over both modes and every corner, DRC
+and LVS clean, no pin over a slew, capacitance or fanout limit, and all 24
+gate-level runs passed. Flat timing with the four lanes passed all nine of
+its checks (insertion 4.612 ns, skew 0.550 ns within a domain and 0.370 ns
+at crossings). Every own check passed except the top's utilization, which
+is listed. Every figure equals that of the run before it (`make_signoff5`,
+commit `ff7323a`, the same design and flow files). Open, each in
+`signoff/pending` with its figure and cause:
 
 - the die is 7.98 mm2 against the locked goal of 7.1 mm2, and the top's
   utilization 29.6% against 50%. Three attempts at the goal's outline
@@ -52,48 +47,48 @@ whose sources the run used.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, lane | 7.234 ns, slow corner, 5% OCV | setup slack +0.215 ns, hold +0.031 ns (sign-off) | `make_signoff5`, ff7323a |
-| Clock, top, setup | 7.234 ns, slow corner, 5% OCV | +0.182 ns, a recovery path of the core reset; data paths +0.434 ns (sign-off, every mode and corner) | `make_signoff5`, ff7323a |
-| Clock, top, hold | 0 ns, every corner | +0.051 ns, mode `shift`, fast corner; mode `func` +0.081 ns (sign-off) | `make_signoff5`, ff7323a |
-| Global route, top | no overflow | 0 overflow, 5.89 m of wire | `make_signoff5`, ff7323a |
-| Detailed route, top | no violation | 0 violations in every repair round; sign-off routing and antenna clean | `make_signoff5`, ff7323a |
-| DRC, top | no marker | 0 markers on the hand-off GDS (`eco`); the stricter antenna deck 0 markers | `make_signoff5`, ff7323a |
-| Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over; worst capacitance 296 fF of 300 at the slow corner | `make_signoff5`, ff7323a |
-| Throughput, 48 aggregation-24 decodes | 13,824 clk_vit cycles | 11,716 cycles (sign-off goal) | `make_signoff5`, ff7323a |
-| Lane utilization | 52% | 52.0% of the rows (floorplan check) | `make_signoff5`, ff7323a |
-| Top utilization | 50% | 29.6% of the rows, 32.5% with repair and tree cells (open) | `make_signoff5`, ff7323a |
-| Outline | 1.6:1, at most 7.1 mm2 | 3574.08 x 2233.98 um, 7.98 mm2 (1.5999:1), over the goal (open) | `make_signoff5`, ff7323a |
-| Channels between lanes | at most 30 um | 20.16 um | `make_signoff5`, ff7323a |
-| Insertion delay | 5.1 ns | 4.612 ns flat, slow corner | `make_signoff5`, ff7323a |
-| Skew in a domain | 0.7 ns | 0.550 ns flat (`clk_acc`), slow corner | `make_signoff5`, ff7323a |
-| Skew at crossings | 0.8 ns | 0.370 ns flat, slow corner | `make_signoff5`, ff7323a |
-| Flat timing | no negative slack | setup +0.182 ns (func, slow); hold +0.035 ns (fast, both modes) | `make_signoff5`, ff7323a |
-| Static IR drop | 1.5% per level | top 0.126%, lane 0.135% (sign-off) | `make_signoff5`, ff7323a |
-| Power | none | top 245.6 mW on the top bench workload (sign-off); lane 48.9 mW on its own bench | `make_signoff5`, ff7323a |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | `make_signoff5`, ff7323a |
-| Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `make_signoff5`, ff7323a |
-| Mutants, lane | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | `make_signoff5`, ff7323a |
+| Clock, lane | 7.234 ns, slow corner, 5% OCV | setup slack +0.215 ns, hold +0.031 ns (sign-off) | `make_signoff6`, 0430ba8 |
+| Clock, top, setup | 7.234 ns, slow corner, 5% OCV | +0.182 ns, a recovery path of the core reset; data paths +0.434 ns (sign-off, every mode and corner) | `make_signoff6`, 0430ba8 |
+| Clock, top, hold | 0 ns, every corner | +0.051 ns, mode `shift`, fast corner; mode `func` +0.081 ns (sign-off) | `make_signoff6`, 0430ba8 |
+| Global route, top | no overflow | 0 overflow, 5.89 m of wire | `make_signoff6`, 0430ba8 |
+| Detailed route, top | no violation | 0 violations in every repair round; sign-off routing and antenna clean | `make_signoff6`, 0430ba8 |
+| DRC, top | no marker | 0 markers on the hand-off GDS (`eco`); the stricter antenna deck 0 markers | `make_signoff6`, 0430ba8 |
+| Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over; worst capacitance 296 fF of 300 at the slow corner | `make_signoff6`, 0430ba8 |
+| Throughput, 48 aggregation-24 decodes | 13,824 clk_vit cycles | 11,716 cycles (sign-off goal) | `make_signoff6`, 0430ba8 |
+| Lane utilization | 52% | 52.0% of the rows (floorplan check) | `make_signoff6`, 0430ba8 |
+| Top utilization | 50% | 29.6% of the rows, 32.5% with repair and tree cells (open) | `make_signoff6`, 0430ba8 |
+| Outline | 1.6:1, at most 7.1 mm2 | 3574.08 x 2233.98 um, 7.98 mm2 (1.5999:1), over the goal (open) | `make_signoff6`, 0430ba8 |
+| Channels between lanes | at most 30 um | 20.16 um | `make_signoff6`, 0430ba8 |
+| Insertion delay | 5.1 ns | 4.612 ns flat, slow corner | `make_signoff6`, 0430ba8 |
+| Skew in a domain | 0.7 ns | 0.550 ns flat (`clk_acc`), slow corner | `make_signoff6`, 0430ba8 |
+| Skew at crossings | 0.8 ns | 0.370 ns flat, slow corner | `make_signoff6`, 0430ba8 |
+| Flat timing | no negative slack | setup +0.182 ns (func, slow); hold +0.035 ns (fast, both modes) | `make_signoff6`, 0430ba8 |
+| Static IR drop | 1.5% per level | top 0.126%, lane 0.135% (sign-off) | `make_signoff6`, 0430ba8 |
+| Power | none | top 245.6 mW on the top bench workload (sign-off); lane 48.9 mW on its own bench | `make_signoff6`, 0430ba8 |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | `make_signoff6`, 0430ba8 |
+| Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `make_signoff6`, 0430ba8 |
+| Mutants, lane | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | `make_signoff6`, 0430ba8 |
 
 ## Release 1.0
 
-Version 1.0 is the block that run `make_signoff5` built and checked. It holds
-the RTL frozen at `d98f97b` with the assertion-only changes up to `ef26ed8`,
-the constraints of both modes, the synthesis, floorplan, grid, clock, repair
-and ECO scripts as of `ee800d6`, and the hand-off views that `make handoff`
-writes from those results into `build/handoff/` (GDS, netlists with and
-without supply pins, SPEF and generated constraints per mode and corner, the
+Version 1.0 is commit `0430ba8`. It holds the RTL frozen at
+`d98f97b` with the assertion-only changes up to `ef26ed8`, the constraints
+of both modes, the synthesis, floorplan, grid, clock, repair and ECO
+scripts as of `ee800d6`, and the hand-off views that `make handoff` writes
+from those results into `build/handoff/` (GDS, netlists with and without
+supply pins, SPEF and generated constraints per mode and corner, the
 abstract LEF and timing models of `bd_top`, the lane's LEF and Liberty, and
 the flat clock reports), as section 11 of the integration notes lists them.
-Its design and flow files are those of commit `ff7323a`. Later commits
-change only records, documents and `signoff/pending`.
+Run `make_signoff6` is its own run: `make signoff`, hand-off views and
+their check included, from a clean checkout of that commit. Later commits
+change only records and documents.
 
-Version 1.0 is not signed off. The die-area goal and the top's utilization
-stand open with the figures and cause given above. A `make signoff` from a
-clean checkout of the commit that carries this section, which would confirm
-the release by its own run, has not been made.
+Version 1.0 is not signed off. In that run the lane gave `SIGNOFF PASS` and
+the top `SIGNOFF OPEN`, with the die-area goal open. The die-area goal and
+the top's utilization stand open with the figures and cause given above.
 
 To rebuild it, check out the commit with the tools listed under Tools and
-run `make signoff`, which takes about six and a half hours on 15 cores and writes its
+run `make signoff`, which takes six and a half hours or so on 15 cores and writes its
 verdicts to `build/signoff_run/summary.txt` and the views to
 `build/handoff/`. `make handoff` and `make handoff-check` can be run again
 on its results alone.
