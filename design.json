@@ -23,7 +23,8 @@
   "rtl/top/dci_out.sv",
   "rtl/top/llr_ingress.sv",
   "rtl/top/sched.sv",
-  "rtl/top/xbar.sv"
+  "rtl/top/xbar.sv",
+  "rtl/top/xbar_select.sv"
  ],
  "inc": [],
  "clocks": [

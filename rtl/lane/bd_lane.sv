@@ -14,9 +14,9 @@ module bd_lane #(
   output logic        res_valid,
   output logic [35:0] res_data,
   output logic        lane_idle,
-  // Scan ports are stitched by the flow
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Scan chains are stitched by the flow
   input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]  scan_out
@@ -90,6 +90,7 @@ module bd_lane #(
   lane_ctrl u_ctrl (
     .clk_vit      (clk_vit),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .acc_phase    (acc_phase),
     .ld_valid     (ld_valid),
     .ld_kind      (ld_kind),
@@ -122,6 +123,7 @@ module bd_lane #(
   derm u_derm (
     .clk_vit     (clk_vit),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .load_start  (load_start),
     .load_window (load_window),
     .code_length (code_length),

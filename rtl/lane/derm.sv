@@ -5,6 +5,7 @@
 module derm (
   input  logic        clk_vit,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        load_start,
   input  logic        load_window,
   input  logic [5:0]  code_length,
@@ -130,6 +131,7 @@ module derm (
 
   derm_bank u_bank0 (
     .clk_vit     (clk_vit),
+    .scan_en     (scan_en),
     .write_valid (bank_write),
     .write_slot  (write_slot[0]),
     .write_lanes (write_lanes[0]),
@@ -140,6 +142,7 @@ module derm (
 
   derm_bank u_bank1 (
     .clk_vit     (clk_vit),
+    .scan_en     (scan_en),
     .write_valid (bank_write),
     .write_slot  (write_slot[1]),
     .write_lanes (write_lanes[1]),
@@ -150,6 +153,7 @@ module derm (
 
   derm_bank u_bank2 (
     .clk_vit     (clk_vit),
+    .scan_en     (scan_en),
     .write_valid (bank_write),
     .write_slot  (write_slot[2]),
     .write_lanes (write_lanes[2]),

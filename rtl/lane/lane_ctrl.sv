@@ -5,6 +5,7 @@
 module lane_ctrl (
   input  logic        clk_vit,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        acc_phase,
   input  logic        ld_valid,
   input  logic [1:0]  ld_kind,
@@ -97,23 +98,43 @@ module lane_ctrl (
     endcase
   endfunction
 
-  always_ff @(posedge clk_vit or negedge rst_n) begin
+  // Header and RNTI clocks
+  logic header_clk;
+  logic rnti_clk;
+
+  clock_gate u_header_gate (
+    .clk         (clk_vit),
+    .enable      (take_header),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  clock_gate u_rnti_gate (
+    .clk         (clk_vit),
+    .enable      (take_rnti),
+    .test_enable (scan_en),
+    .gated_clk   (rnti_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_length <= '0;
       agg_code    <= '0;
       threshold   <= '0;
       rnti_enable <= '0;
-      rnti        <= '0;
     end else begin
-      if (take_header) begin
-        code_length <= beat_data[5:0];
-        agg_code    <= beat_data[8:6];
-        threshold   <= beat_data[29:9];
-        rnti_enable <= beat_data[33:30];
-      end
-      if (take_rnti) begin
-        rnti <= beat_data;
-      end
+      code_length <= beat_data[5:0];
+      agg_code    <= beat_data[8:6];
+      threshold   <= beat_data[29:9];
+      rnti_enable <= beat_data[33:30];
+    end
+  end
+
+  always_ff @(posedge rnti_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rnti <= '0;
+    end else begin
+      rnti <= beat_data;
     end
   end
 

@@ -15,6 +15,8 @@ module apb_regs (
   output logic                          apb_pslverr,
   input  logic                          clk_acc,
   input  logic                          rst_core_n,
+  input  logic                          rst_acc_n,
+  input  logic                          scan_en,
   input  logic                          synced,
   input  logic [1:0]                    take,
   output logic                          cfg_valid,
@@ -298,8 +300,8 @@ module apb_regs (
   // Pending register writes
   // --------------------------------------------------------------------------
 
-  // The clear after presetn goes through the write path, so every register
-  // bit keeps a single enable.
+  // The clear after presetn goes through the write path, so every write
+  // group has a single enable and one clock gate.
   logic [31:0]            write_value;
   logic [5:0]             size0_value;
   logic [5:0]             size1_value;
@@ -331,32 +333,89 @@ module apb_regs (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Pending register gates
+  // --------------------------------------------------------------------------
+
+  logic              hop_clk;
+  logic [1:0]        ss_clk;
+  logic [3:0]        rnti_clk;
+  logic [3:0]        thr_clk;
+  logic [47:0]       cand_clk;
+
+  clock_gate u_hop_gate (
+    .clk         (pclk_root),
+    .enable      (load_hop),
+    .test_enable (scan_en),
+    .gated_clk   (hop_clk)
+  );
+
+  for (genvar s = 0; s < 2; s++) begin : g_ss
+    clock_gate u_gate (
+      .clk         (pclk_root),
+      .enable      (load_ss[s]),
+      .test_enable (scan_en),
+      .gated_clk   (ss_clk[s])
+    );
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_word
+    clock_gate u_rnti_gate (
+      .clk         (pclk_root),
+      .enable      (load_rnti[j]),
+      .test_enable (scan_en),
+      .gated_clk   (rnti_clk[j])
+    );
+
+    clock_gate u_thr_gate (
+      .clk         (pclk_root),
+      .enable      (load_thr[j]),
+      .test_enable (scan_en),
+      .gated_clk   (thr_clk[j])
+    );
+  end
+
+  for (genvar entry = 0; entry < 48; entry++) begin : g_cand
+    clock_gate u_gate (
+      .clk         (pclk_root),
+      .enable      (load_cand[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (cand_clk[entry])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Pending register loads
+  // --------------------------------------------------------------------------
+
   // No asynchronous reset: these registers are the held data of the commit
-  always_ff @(posedge pclk_root) begin
-    if (load_hop) begin
-      pend_hop <= write_value[19:0];
+  always_ff @(posedge hop_clk) begin
+    pend_hop <= write_value[19:0];
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_ss_reg
+    always_ff @(posedge ss_clk[s]) begin
+      pend_rmax_log2[s] <= write_value[3:0];
+      pend_size0[s]     <= size0_value;
+      pend_size1[s]     <= size1_value;
+      pend_enable[s]    <= write_value[31];
     end
-    for (int s = 0; s < 2; s++) begin
-      if (load_ss[s]) begin
-        pend_rmax_log2[s] <= write_value[3:0];
-        pend_size0[s]     <= size0_value;
-        pend_size1[s]     <= size1_value;
-        pend_enable[s]    <= write_value[31];
-      end
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_word_reg
+    always_ff @(posedge rnti_clk[j]) begin
+      pend_rnti[j]    <= write_value[15:0];
+      pend_rnti_en[j] <= write_value[16];
     end
-    for (int j = 0; j < 4; j++) begin
-      if (load_rnti[j]) begin
-        pend_rnti[j]    <= write_value[15:0];
-        pend_rnti_en[j] <= write_value[16];
-      end
-      if (load_thr[j]) begin
-        pend_thr[j] <= write_value[15:0];
-      end
+
+    always_ff @(posedge thr_clk[j]) begin
+      pend_thr[j] <= write_value[15:0];
     end
-    for (int entry = 0; entry < 48; entry++) begin
-      if (load_cand[entry]) begin
-        pend_cand[entry] <= write_value[9:0];
-      end
+  end
+
+  for (genvar entry = 0; entry < 48; entry++) begin : g_cand_reg
+    always_ff @(posedge cand_clk[entry]) begin
+      pend_cand[entry] <= write_value[9:0];
     end
   end
 
@@ -372,7 +431,7 @@ module apb_regs (
 
   sync2 u_req_sync (
     .clk   (clk_acc),
-    .rst_n (rst_core_n),
+    .rst_n (rst_acc_n),
     .d     (req_q),
     .q     (req_seen)
   );
@@ -380,8 +439,8 @@ module apb_regs (
   // The acknowledge follows the request, and its rising edge takes the copy
   assign capture = req_seen & !ack_q;
 
-  always_ff @(posedge clk_acc or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_acc or negedge rst_acc_n) begin
+    if (!rst_acc_n) begin
       ack_q <= 1'b0;
     end else begin
       ack_q <= req_seen;
@@ -401,9 +460,17 @@ module apb_regs (
   logic [3:0]                 stage_rnti_en;
   logic [3:0][15:0]           stage_thr;
   logic [1:0][3:0][5:0][9:0]  stage_cand;
+  logic                       stage_clk;
 
-  always_ff @(posedge clk_acc or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  clock_gate u_stage_gate (
+    .clk         (clk_acc),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_acc_n) begin
+    if (!rst_acc_n) begin
       stage_hop       <= '0;
       stage_rmax_log2 <= '0;
       stage_size0     <= {6'd1, 6'd1};
@@ -413,7 +480,7 @@ module apb_regs (
       stage_rnti_en   <= '0;
       stage_thr       <= '0;
       stage_cand      <= '0;
-    end else if (capture) begin
+    end else begin
       stage_hop       <= pend_hop;
       stage_rmax_log2 <= pend_rmax_log2;
       stage_size0     <= pend_size0;
@@ -437,8 +504,8 @@ module apb_regs (
   assign direct = {2{capture & !cfg_valid}} | ({2{capture}} & ~act_enable);
   assign load   = take | direct_q;
 
-  always_ff @(posedge clk_acc or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_acc or negedge rst_acc_n) begin
+    if (!rst_acc_n) begin
       direct_q       <= 2'b00;
       staged_pending <= 2'b00;
       cfg_valid      <= 1'b0;
@@ -461,30 +528,37 @@ module apb_regs (
   // Active sets
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk_acc or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      act_enable    <= '0;
-      act_rmax_log2 <= '0;
-      act_size0     <= {6'd1, 6'd1};
-      act_size1     <= {6'd1, 6'd1};
-      act_hop       <= '0;
-      act_rnti      <= '0;
-      act_rnti_en   <= '0;
-      act_thr       <= '0;
-      act_cand      <= '0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (load[s]) begin
-          act_enable[s]    <= stage_enable[s];
-          act_rmax_log2[s] <= stage_rmax_log2[s];
-          act_size0[s]     <= stage_size0[s];
-          act_size1[s]     <= stage_size1[s];
-          act_hop[s]       <= stage_hop;
-          act_rnti[s]      <= stage_rnti;
-          act_rnti_en[s]   <= stage_rnti_en;
-          act_thr[s]       <= stage_thr;
-          act_cand[s]      <= stage_cand[s];
-        end
+  logic [1:0] act_clk;
+
+  for (genvar s = 0; s < 2; s++) begin : g_act
+    clock_gate u_gate (
+      .clk         (clk_acc),
+      .enable      (load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (act_clk[s])
+    );
+
+    always_ff @(posedge act_clk[s] or negedge rst_acc_n) begin
+      if (!rst_acc_n) begin
+        act_enable[s]    <= 1'b0;
+        act_rmax_log2[s] <= '0;
+        act_size0[s]     <= 6'd1;
+        act_size1[s]     <= 6'd1;
+        act_hop[s]       <= '0;
+        act_rnti[s]      <= '0;
+        act_rnti_en[s]   <= '0;
+        act_thr[s]       <= '0;
+        act_cand[s]      <= '0;
+      end else begin
+        act_enable[s]    <= stage_enable[s];
+        act_rmax_log2[s] <= stage_rmax_log2[s];
+        act_size0[s]     <= stage_size0[s];
+        act_size1[s]     <= stage_size1[s];
+        act_hop[s]       <= stage_hop;
+        act_rnti[s]      <= stage_rnti;
+        act_rnti_en[s]   <= stage_rnti_en;
+        act_thr[s]       <= stage_thr;
+        act_cand[s]      <= stage_cand[s];
       end
     end
   end

@@ -43,6 +43,8 @@ module bd_top (
   logic clk_acc;
   logic clk_fe;
   logic rst_core_n;
+  logic rst_acc_n;
+  logic rst_fe_n;
   logic prst_n;
   logic acc_phase;
   logic synced;
@@ -60,6 +62,8 @@ module bd_top (
     .clk_acc      (clk_acc),
     .clk_fe       (clk_fe),
     .rst_core_n   (rst_core_n),
+    .rst_acc_n    (rst_acc_n),
+    .rst_fe_n     (rst_fe_n),
     .prst_n       (prst_n),
     .acc_phase    (acc_phase),
     .synced       (synced)
@@ -99,6 +103,8 @@ module bd_top (
     .apb_pslverr      (apb_pslverr),
     .clk_acc          (clk_acc),
     .rst_core_n       (rst_core_n),
+    .rst_acc_n        (rst_acc_n),
+    .scan_en          (scan_en),
     .synced           (synced),
     .take             (take),
     .cfg_valid        (cfg_valid),
@@ -118,8 +124,8 @@ module bd_top (
   // Both streams open once div_sync has been seen and a set committed
   logic ports_open;
 
-  always_ff @(posedge clk_acc or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_acc or negedge rst_acc_n) begin
+    if (!rst_acc_n) begin
       ports_open <= 1'b0;
     end else begin
       ports_open <= synced & cfg_valid;
@@ -151,7 +157,9 @@ module bd_top (
   llr_ingress u_ingress (
     .clk_fe           (clk_fe),
     .clk_acc          (clk_acc),
-    .rst_n            (rst_core_n),
+    .rst_fe_n         (rst_fe_n),
+    .rst_acc_n        (rst_acc_n),
+    .scan_en          (scan_en),
     .ports_open       (ports_open),
     .s_llr_tvalid     (s_llr_tvalid),
     .s_llr_tready     (s_llr_tready),
@@ -197,7 +205,7 @@ module bd_top (
 
   bank_slice u_bank0 (
     .clk_acc    (clk_acc),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_acc_n),
     .beat_valid (beat_valid[0]),
     .beat_first (beat_first[0]),
     .beat_word  (beat_word),
@@ -218,7 +226,7 @@ module bd_top (
 
   bank_slice u_bank1 (
     .clk_acc    (clk_acc),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_acc_n),
     .beat_valid (beat_valid[1]),
     .beat_first (beat_first[1]),
     .beat_word  (beat_word),
@@ -239,7 +247,7 @@ module bd_top (
 
   bank_slice u_bank2 (
     .clk_acc    (clk_acc),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_acc_n),
     .beat_valid (beat_valid[2]),
     .beat_first (beat_first[2]),
     .beat_word  (beat_word),
@@ -260,7 +268,7 @@ module bd_top (
 
   bank_slice u_bank3 (
     .clk_acc    (clk_acc),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_acc_n),
     .beat_valid (beat_valid[3]),
     .beat_first (beat_first[3]),
     .beat_word  (beat_word),
@@ -281,7 +289,7 @@ module bd_top (
 
   bank_slice u_bank4 (
     .clk_acc    (clk_acc),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_acc_n),
     .beat_valid (beat_valid[4]),
     .beat_first (beat_first[4]),
     .beat_word  (beat_word),
@@ -302,7 +310,7 @@ module bd_top (
 
   bank_slice u_bank5 (
     .clk_acc    (clk_acc),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_acc_n),
     .beat_valid (beat_valid[5]),
     .beat_first (beat_first[5]),
     .beat_word  (beat_word),
@@ -323,7 +331,7 @@ module bd_top (
 
   bank_slice u_bank6 (
     .clk_acc    (clk_acc),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_acc_n),
     .beat_valid (beat_valid[6]),
     .beat_first (beat_first[6]),
     .beat_word  (beat_word),
@@ -344,7 +352,7 @@ module bd_top (
 
   bank_slice u_bank7 (
     .clk_acc    (clk_acc),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_acc_n),
     .beat_valid (beat_valid[7]),
     .beat_first (beat_first[7]),
     .beat_word  (beat_word),
@@ -381,7 +389,8 @@ module bd_top (
 
   sched u_sched (
     .clk_acc       (clk_acc),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_acc_n),
+    .scan_en       (scan_en),
     .frame_end     (frame_end),
     .frame_space   (frame_space),
     .frame_tag     (frame_tag),
@@ -421,7 +430,9 @@ module bd_top (
   dci_out u_dci (
     .clk_acc      (clk_acc),
     .clk_fe       (clk_fe),
-    .rst_core_n   (rst_core_n),
+    .rst_acc_n    (rst_acc_n),
+    .rst_fe_n     (rst_fe_n),
+    .scan_en      (scan_en),
     .ports_open   (ports_open),
     .wr_valid     (wr_valid),
     .wr_data      (wr_data),
@@ -443,7 +454,7 @@ module bd_top (
 
   xbar u_xbar (
     .clk_acc       (clk_acc),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_acc_n),
     .bank_data     (bank_data),
     .bank_valid    (bank_valid),
     .bank_lane     (bank_lane),
@@ -547,8 +558,8 @@ module bd_top (
 
   assign acc_edge_before = acc_toggle != acc_toggle_seen;
 
-  always_ff @(posedge clk_acc or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_acc or negedge rst_acc_n) begin
+    if (!rst_acc_n) begin
       acc_toggle <= 1'b0;
     end else begin
       acc_toggle <= ~acc_toggle;

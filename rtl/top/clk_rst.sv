@@ -15,6 +15,8 @@ module clk_rst (
   output logic clk_acc,
   output logic clk_fe,
   output logic rst_core_n,
+  output logic rst_acc_n,
+  output logic rst_fe_n,
   output logic prst_n,
   output logic acc_phase,
   output logic synced
@@ -115,5 +117,37 @@ module clk_rst (
     .test_enable (test_mode),
     .gated_clk   (clk_fe)
   );
+
+  // --------------------------------------------------------------------------
+  // Divided-domain reset release
+  // --------------------------------------------------------------------------
+
+  // Each divided domain releases its reset from a register of its own clock,
+  // so that the reset tree of that domain is timed from its own clock and
+  // only one register per domain is timed from rst_core_n. Both gates are
+  // open while the core is in reset, so both registers release on the first
+  // clk_vit edge after rst_core_n and their domains on their next edge.
+  logic acc_release_q;
+  logic fe_release_q;
+
+  always_ff @(posedge clk_acc or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      acc_release_q <= 1'b0;
+    end else begin
+      acc_release_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_fe or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fe_release_q <= 1'b0;
+    end else begin
+      fe_release_q <= 1'b1;
+    end
+  end
+
+  // Held inactive in shift mode, as rst_core_n is
+  assign rst_acc_n = acc_release_q | test_mode;
+  assign rst_fe_n  = fe_release_q | test_mode;
 
 endmodule

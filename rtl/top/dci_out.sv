@@ -5,7 +5,9 @@
 module dci_out (
   input  logic        clk_acc,
   input  logic        clk_fe,
-  input  logic        rst_core_n,
+  input  logic        rst_acc_n,
+  input  logic        rst_fe_n,
+  input  logic        scan_en,
   input  logic        ports_open,
   input  logic        wr_valid,
   input  logic [63:0] wr_data,
@@ -21,10 +23,10 @@ module dci_out (
   // is also a clk_acc edge, so a pointer is always seen at its value before
   // the common edge, which only ever understates the entries available.
 
-  logic [4:0]  wr_ptr_q;
-  logic [4:0]  rd_ptr_q;
-  logic [64:0] entry_q [16];
-  logic [4:0]  used;
+  logic [4:0]        wr_ptr_q;
+  logic [4:0]        rd_ptr_q;
+  logic [15:0][64:0] entry_q;
+  logic [4:0]        used;
 
   assign used = wr_ptr_q - rd_ptr_q;
 
@@ -34,23 +36,36 @@ module dci_out (
 
   assign free_count = 5'd16 - used - {4'd0, wr_valid};
 
-  always_ff @(posedge clk_acc or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_acc or negedge rst_acc_n) begin
+    if (!rst_acc_n) begin
       wr_ptr_q <= 5'd0;
     end else if (wr_valid) begin
       wr_ptr_q <= wr_ptr_q + 5'd1;
     end
   end
 
-  always_ff @(posedge clk_acc) begin
-    if (wr_valid) begin
-      entry_q[wr_ptr_q[3:0]] <= {wr_last, wr_data};
+  // Entries, one gate each
+  logic [15:0] entry_write;
+  logic [15:0] entry_clk;
+
+  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+    assign entry_write[entry] = wr_valid & (wr_ptr_q[3:0] == 4'(entry));
+
+    clock_gate u_gate (
+      .clk         (clk_acc),
+      .enable      (entry_write[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      entry_q[entry] <= {wr_last, wr_data};
     end
   end
 
   // Dispatch keeps room for every record it can still produce
   always_ff @(posedge clk_acc) begin
-    if (rst_core_n && wr_valid) begin
+    if (rst_acc_n && wr_valid) begin
       assert (used != 5'd16);
     end
   end
@@ -69,8 +84,8 @@ module dci_out (
   assign fetch       = out_free & entry_ready & ports_open;
   assign head        = entry_q[rd_ptr_q[3:0]];
 
-  always_ff @(posedge clk_fe or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_fe or negedge rst_fe_n) begin
+    if (!rst_fe_n) begin
       rd_ptr_q     <= 5'd0;
       m_dci_tvalid <= 1'b0;
       m_dci_tdata  <= 64'd0;

@@ -5,7 +5,9 @@
 module llr_ingress (
   input  logic               clk_fe,
   input  logic               clk_acc,
-  input  logic               rst_n,
+  input  logic               rst_fe_n,
+  input  logic               rst_acc_n,
+  input  logic               scan_en,
   input  logic               ports_open,
 
   // Soft-symbol stream
@@ -95,8 +97,8 @@ module llr_ingress (
   assign write_next = write_pointer + {1'b0, push};
   assign fill_next  = write_next - read_pointer;
 
-  always_ff @(posedge clk_fe or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_fe or negedge rst_fe_n) begin
+    if (!rst_fe_n) begin
       write_pointer <= 2'd0;
       s_llr_tready  <= 1'b0;
     end else begin
@@ -105,11 +107,26 @@ module llr_ingress (
     end
   end
 
-  always_ff @(posedge clk_fe or negedge rst_n) begin
-    if (!rst_n) begin
-      fifo_data <= '0;
-    end else if (push) begin
-      fifo_data[write_pointer[0]] <= {s_llr_tlast, s_llr_tdata};
+  // Entries, one gate each
+  logic [1:0] entry_write;
+  logic [1:0] entry_clk;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    assign entry_write[entry] = push & (write_pointer[0] == 1'(entry));
+
+    clock_gate u_gate (
+      .clk         (clk_fe),
+      .enable      (entry_write[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry] or negedge rst_fe_n) begin
+      if (!rst_fe_n) begin
+        fifo_data[entry] <= '0;
+      end else begin
+        fifo_data[entry] <= {s_llr_tlast, s_llr_tdata};
+      end
     end
   end
 
@@ -212,8 +229,8 @@ module llr_ingress (
 
   assign take_start = head_take_point & ~stage_valid & ~space_busy[head_space] & ~take_armed;
 
-  always_ff @(posedge clk_acc or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_acc or negedge rst_acc_n) begin
+    if (!rst_acc_n) begin
       take_armed <= 1'b0;
       take_space <= 1'b0;
       take_tag   <= '0;
@@ -251,9 +268,27 @@ module llr_ingress (
 
   assign move = head_valid & ~head_take_point & (~stage_valid | issue);
 
-  always_ff @(posedge clk_acc or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_valid      <= 1'b0;
+  always_ff @(posedge clk_acc or negedge rst_acc_n) begin
+    if (!rst_acc_n) begin
+      stage_valid <= 1'b0;
+    end else if (move) begin
+      stage_valid <= 1'b1;
+    end else if (issue) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  logic stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk         (clk_acc),
+    .enable      (move),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_acc_n) begin
+    if (!rst_acc_n) begin
       stage_space      <= 1'b0;
       stage_tag        <= '0;
       stage_last       <= 1'b0;
@@ -265,8 +300,7 @@ module llr_ingress (
       stage_first      <= '0;
       stage_close      <= '0;
       stage_range      <= '0;
-    end else if (move) begin
-      stage_valid      <= 1'b1;
+    end else begin
       stage_space      <= head_space;
       stage_tag        <= head_tag;
       stage_last       <= head_last;
@@ -278,14 +312,12 @@ module llr_ingress (
       stage_first      <= head_first;
       stage_close      <= head_close;
       stage_range      <= head_range;
-    end else if (issue) begin
-      stage_valid <= 1'b0;
     end
   end
 
   // Read side of the skid buffer and beat counters
-  always_ff @(posedge clk_acc or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_acc or negedge rst_acc_n) begin
+    if (!rst_acc_n) begin
       read_pointer <= 2'd0;
       ecce_count   <= '0;
       beat_count   <= '0;
@@ -353,8 +385,8 @@ module llr_ingress (
                & ~|level_overwrite
                & ~(|level_end & table_full);
 
-  always_ff @(posedge clk_acc or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_acc or negedge rst_acc_n) begin
+    if (!rst_acc_n) begin
       issued       <= '0;
       issued_space <= '0;
       issued_word  <= '0;
@@ -377,8 +409,8 @@ module llr_ingress (
 
   // A bank whose level no longer exists loses its window, and so does every
   // bank of a search space whose take point changes Rmax.
-  always_ff @(posedge clk_acc or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_acc or negedge rst_acc_n) begin
+    if (!rst_acc_n) begin
       window_open <= 8'h00;
     end else begin
       for (int bank = 0; bank < 8; bank++) begin

@@ -5,6 +5,7 @@
 module sched (
   input  logic               clk_acc,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // Subframe ends from ingress
   input  logic               frame_end,
@@ -628,6 +629,8 @@ module sched (
   logic        eob_ready;
   logic        write_record;
   logic        write_eob;
+  logic        write_any;
+  logic        record_clk;
   logic [4:0]  head_dropped;
 
   // Search space 0 first, then the lowest lane
@@ -652,40 +655,52 @@ module sched (
   assign eob_ready     = slot_valid[table_head] & (slot_mask[table_head] == '0) & ~|head_lanes;
   assign write_record  = record_any & (free_count != 5'd0);
   assign write_eob     = ~record_any & eob_ready & (free_count != 5'd0);
+  assign write_any     = write_record | write_eob;
   assign pop           = write_eob;
   assign head_dropped  = slot_total[table_head] - slot_decoded[table_head] - slot_skipped[table_head];
 
   always_ff @(posedge clk_acc or negedge rst_n) begin
     if (!rst_n) begin
       wr_valid <= 1'b0;
-      wr_data  <= '0;
       wr_last  <= 1'b0;
     end else begin
-      wr_valid <= write_record | write_eob;
+      wr_valid <= write_any;
       wr_last  <= write_eob;
-      if (write_record) begin
-        wr_data <= {5'd0,
-                    slot_tag[lane_slot[record_lane]],
-                    3'b000,
-                    lane_agg[record_lane],
-                    lane_start[record_lane],
-                    lane_level[record_lane],
-                    lane_space[record_lane],
-                    record_result[33:0]};
-      end else if (write_eob) begin
-        wr_data <= {5'd0,
-                    slot_tag[table_head],
-                    3'b001,
-                    10'd0,
-                    slot_space[table_head],
-                    10'd0,
-                    3'd0,
-                    head_dropped,
-                    3'd0,
-                    slot_skipped[table_head],
-                    3'd0,
-                    slot_decoded[table_head]};
-      end
+    end
+  end
+
+  clock_gate u_record_gate (
+    .clk         (clk_acc),
+    .enable      (write_any),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_data <= '0;
+    end else if (write_record) begin
+      wr_data <= {5'd0,
+                  slot_tag[lane_slot[record_lane]],
+                  3'b000,
+                  lane_agg[record_lane],
+                  lane_start[record_lane],
+                  lane_level[record_lane],
+                  lane_space[record_lane],
+                  record_result[33:0]};
+    end else begin
+      wr_data <= {5'd0,
+                  slot_tag[table_head],
+                  3'b001,
+                  10'd0,
+                  slot_space[table_head],
+                  10'd0,
+                  3'd0,
+                  head_dropped,
+                  3'd0,
+                  slot_skipped[table_head],
+                  3'd0,
+                  slot_decoded[table_head]};
     end
   end
 

@@ -28,24 +28,39 @@ module xbar (
   localparam logic [1:0] KIND_ABORT = 2'd3;
 
   // --------------------------------------------------------------------------
-  // AND-OR buses
+  // Lane chains
   // --------------------------------------------------------------------------
 
-  logic [3:0][59:0] bus_data;
-  logic [3:0]       bus_valid;
+  // Every lane bus is an OR chain with one link beside each bank, so the
+  // spine carries one bus per lane at any height. Lanes 0 and 1 run north
+  // from bank 0 to their port registers, lanes 2 and 3 south from bank 7.
+  // north_*[b] enters link b from below and south_*[b + 1] from above.
+  logic [8:0][1:0][59:0] north_data;
+  logic [8:0][1:0]       north_valid;
+  logic [8:0][1:0][59:0] south_data;
+  logic [8:0][1:0]       south_valid;
+  logic [3:0][59:0]      bus_data;
+  logic [3:0]            bus_valid;
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      bus_data[lane]  = '0;
-      bus_valid[lane] = 1'b0;
-      for (int bank = 0; bank < 8; bank++) begin
-        logic served;
-        served          = bank_valid[bank] & (bank_lane[bank] == 2'(lane));
-        bus_data[lane]  = bus_data[lane] | (bank_data[bank] & {60{served}});
-        bus_valid[lane] = bus_valid[lane] | served;
-      end
-    end
+  assign north_data[0]  = '0;
+  assign north_valid[0] = '0;
+  assign south_data[8]  = '0;
+  assign south_valid[8] = '0;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    xbar_select u_select (
+      .bank_data       (bank_data[bank]),
+      .bank_valid      (bank_valid[bank]),
+      .bank_lane       (bank_lane[bank]),
+      .chain_data_in   ({south_data[bank + 1], north_data[bank]}),
+      .chain_valid_in  ({south_valid[bank + 1], north_valid[bank]}),
+      .chain_data_out  ({south_data[bank], north_data[bank + 1]}),
+      .chain_valid_out ({south_valid[bank], north_valid[bank + 1]})
+    );
   end
+
+  assign bus_data  = {south_data[0], north_data[8]};
+  assign bus_valid = {south_valid[0], north_valid[8]};
 
   // --------------------------------------------------------------------------
   // Lane port registers
