@@ -59,64 +59,34 @@ $(1)-final:
 
 # Hold repair after the tree, one session for each corner in HOLD_CORNERS,
 # from the tree builder's database into the one that global routing reads.
-# A level without HOLD_CORNERS repairs hold in the flow's own steps.
+# A level without HOLD_CORNERS repairs hold in the flow's own steps. Each
+# session is reused while its key (4_2_hold_CORNER.key) matches the content
+# of what it reads (rounds.sh).
 .PHONY: $(1)-hold
 $(1)-hold:
 	$$($(1)_ENV) && \
-	if [ -z "$$$${HOLD_CORNERS:-}" ] || [ $$($(1)_RESULTS)/4_2_hold.stamp -nt $$($(1)_RESULTS)/4_1_cts.odb ]; then \
-	  exit 0; \
-	fi && \
-	input=$$($(1)_RESULTS)/4_1_cts.odb && \
-	for corner in $$$$HOLD_CORNERS; do \
-	  output=$$($(1)_RESULTS)/4_2_hold_$$$$corner.odb; \
-	  HOLD_CORNER=$$$$corner HOLD_INPUT=$$$$input HOLD_OUTPUT=$$$$output \
-	    $$($(1)_RUN) $(FLOW_DIR)/common/repair_hold.tcl > $$($(1)_LOGS)/4_2_hold_$$$$corner.log 2>&1 || exit 1; \
-	  input=$$$$output; \
-	done && \
-	cp $$$$input $$($(1)_RESULTS)/4_cts.odb && \
-	touch $$($(1)_RESULTS)/4_2_hold.stamp
+	RESULTS=$$($(1)_RESULTS) LOGS=$$($(1)_LOGS) RUN="$$($(1)_RUN)" \
+	  bash $(FLOW_DIR)/common/rounds.sh hold
 
 # Repair rounds on the routed database, one for each entry of ECO_ROUNDS,
 # into the variant eco. A level without ECO_ROUNDS hands off the flow's own
 # routed database. An entry ending in _if runs only if the round before
-# left a pin over a slew or capacitance limit. Each round reads the
-# parasitics that a session of its own extracted from the round before (the
-# flow's 6_final.spef for the first), and that session reports the round's
-# result.
+# left a pin over a slew or capacitance limit, or a signal net over either
+# limit less the repair's margin (SLEW_MARGIN, CAP_MARGIN). Each round reads the parasitics that a session of its own
+# extracted from the round before (the flow's 6_final.spef for the first),
+# and that session reports the round's result. A round that leaves the
+# database as it was is neither routed nor extracted. Rounds are reused by
+# key as the hold sessions are, and rounds.txt in the variant's reports
+# lists them.
 $(1)_ECO = $$($(1)_WORK)/results/ihp-sg13g2/$(2)/$(ECO_VARIANT)
 $(1)_ECO_LOGS = $$($(1)_WORK)/logs/ihp-sg13g2/$(2)/$(ECO_VARIANT)
 .PHONY: $(1)-eco
 $(1)-eco:
 	$$($(1)_ENV) && \
-	if [ -z "$$$${ECO_ROUNDS:-}" ] || [ $$($(1)_ECO)/6_final.gds -nt $$($(1)_RESULTS)/6_final.odb ]; then \
-	  exit 0; \
-	fi && \
-	mkdir -p $$($(1)_ECO) $$($(1)_ECO_LOGS) $$($(1)_WORK)/reports/ihp-sg13g2/$(2)/$(ECO_VARIANT) && \
-	input=$$($(1)_RESULTS)/6_final.odb && \
-	spef=$$($(1)_RESULTS)/6_final.spef && \
-	round=0 && \
-	for step in $$$$ECO_ROUNDS; do \
-	  round=$$$$((round + 1)); \
-	  kind=$$$${step%_if}; \
-	  if [ "$$$$kind" != "$$$$step" ]; then \
-	    count=$$$$(cat $$$${spef%.spef}.violators) || exit 1; \
-	    if [ "$$$$count" = 0 ]; then \
-	      echo "ECO round $$$$round ($$$$step) left out: no pin over a slew or capacitance limit"; \
-	      continue; \
-	    fi; \
-	  fi; \
-	  name=6_eco_$$$${round}_$$$$kind; \
-	  output=$$($(1)_ECO)/$$$$name.odb; \
-	  ECO_ROUND=$$$$kind ECO_INPUT=$$$$input ECO_SPEF=$$$$spef ECO_OUTPUT=$$$$output \
-	    $$($(1)_RUN) $(FLOW_DIR)/common/eco.tcl > $$($(1)_ECO_LOGS)/$$$$name.log 2>&1 || exit 1; \
-	  spef=$$($(1)_ECO)/$$$$name.spef; \
-	  ECO_ROUND=$$$$kind ECO_INPUT=$$$$output ECO_SPEF=$$$$spef \
-	    $$($(1)_RUN) $(FLOW_DIR)/common/eco_extract.tcl > $$($(1)_ECO_LOGS)/$$$${name}_extract.log 2>&1 || exit 1; \
-	  input=$$$$output; \
-	done && \
-	cp $$$$input $$($(1)_ECO)/6_1_fill.odb && \
-	cp $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_ECO)/6_1_fill.sdc && \
-	$$($(1)_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	RESULTS=$$($(1)_RESULTS) ECO=$$($(1)_ECO) LOGS=$$($(1)_LOGS) ECO_LOGS=$$($(1)_ECO_LOGS) \
+	REPORTS=$$($(1)_WORK)/reports/ihp-sg13g2/$(2)/$(ECO_VARIANT) VARS_ENV=$$($(1)_OBJECTS)/vars.env \
+	RUN="$$($(1)_RUN)" FINISH="$$($(1)_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds" \
+	  bash $(FLOW_DIR)/common/rounds.sh eco
 
 # One openroad session for each corner, so that no view mixes corners.
 .PHONY: $(1)-abstract

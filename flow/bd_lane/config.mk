@@ -25,12 +25,11 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Core from the scan-replaced cell area (444,500 um2) at 52% of the placeable
-# core, 249 rows tall. The aspect of about 1.1 lets two lanes side by side and
-# two above each other fill the top's 1.6:1 die east of the bank column. The
+# Core from the scan-replaced cell area (416,000 um2) at 52% of the placeable
+# core, 249 rows tall, the height that the top's die leaves a lane. The
 # core origin lies on the row, site and track grids.
-export DIE_AREA  = 0 0 1037.76 953.82
-export CORE_AREA = 4.80 7.56 1032.96 948.78
+export DIE_AREA  = 0 0 979.20 953.82
+export CORE_AREA = 4.80 7.56 974.40 948.78
 
 export FLOORPLAN_UTILIZATION = 0.52
 export PIN_SIDES             = *:north

@@ -15,7 +15,12 @@ set_case_analysis 0 [get_ports test_mode]
 # Clock subtrees
 # ============================================================================
 # A cell with one input and one output is a clock buffer or a delay buffer.
-# Everything else on a clock net is a sink.
+# Everything else on a clock net is a sink, except that a register group's
+# clock gate starts a group of its own (below) and is left out.
+
+proc clock_gate_cell {cell} {
+  return [string match sg13g2_*lgcp* [get_property $cell ref_name]]
+}
 
 proc clock_passes {cell} {
   return [expr {[llength [get_pins -of_objects $cell -filter "direction == input"]] == 1 &&
@@ -31,11 +36,22 @@ proc clock_sinks {net} {
       if {$next ne ""} {
         lappend sinks {*}[clock_sinks $next]
       }
-    } else {
+    } elseif {![clock_gate_cell $cell]} {
       lappend sinks $pin
     }
   }
   return $sinks
+}
+
+# Register clock pins of one clock, without the clock gates' own pins
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![clock_gate_cell [get_cells -of_objects $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
 
 # Buffers below the net whose subtrees hold at most limit sinks, each as
@@ -80,7 +96,7 @@ utl::info FLW 155 "Lane insertion delay [format %.3f $lane_insertion] ns."
 
 set groups {}
 
-set acc_pins [all_registers -clock clk_acc -clock_pins]
+set acc_pins [register_clock_pins clk_acc]
 foreach clock {clk_acc clk_fe} gate {u_acc_gate u_fe_gate} {
   set gate_pin [get_pins -hierarchical u_clk_rst?${gate}?u_cell/GCLK]
   foreach subtree [clock_subtrees [get_nets -of_objects $gate_pin] $::clock_align_sinks] {
@@ -90,10 +106,29 @@ foreach clock {clk_acc clk_fe} gate {u_acc_gate u_fe_gate} {
   }
 }
 
+# Each register group behind a clock gate of its own, delayed ahead of the
+# gate's clock pin. The gates of clk_rst make the divided clocks and are
+# not groups.
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
+  if {[string match u_clk_rst* [get_full_name $cell]]} {
+    continue
+  }
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  if {[lsearch -exact {clk_acc clk_fe} [lindex $clocks 0]] < 0} {
+    continue
+  }
+  set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  set sinks  [clock_sinks $output]
+  if {[llength $sinks] > 0} {
+    lappend groups [list "[lindex $clocks 0]_[get_full_name $cell]" $sinks 0.0 $pin]
+  }
+}
+
 # The top's clk_vit registers, for each leaf net on its own. The lanes'
 # timing views count as registers too and are left to their own groups.
 set vit_nets [dict create]
-foreach pin [all_registers -clock clk_vit -clock_pins] {
+foreach pin [register_clock_pins clk_vit] {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     continue
   }
@@ -140,7 +175,7 @@ foreach group $groups {
 # the chains pass between them and the aligned registers. The pclk tree is
 # delayed at its root until tclk arrives there with the clk_acc registers.
 
-set apb_pins   [all_registers -clock pclk -clock_pins]
+set apb_pins   [register_clock_pins pclk]
 set pclk_root  [get_pins -hierarchical u_clk_rst?u_pclk_mux?u_cell/X]
 set pclk_loads [get_pins -of_objects [get_nets -of_objects $pclk_root] -filter "direction == input"]
 set_case_analysis 1 [get_ports test_mode]

@@ -41,6 +41,79 @@ foreach name {u_lane0 u_lane1 u_lane2 u_lane3} {
   utl::info FLW 146 "Branch to $name: $count buffers."
 }
 
+# ============================================================================
+# Register group gates
+# ============================================================================
+# The tree builder hangs a register group's clock gate on a leaf of the
+# clk_acc or clk_fe tree, so the registers behind it arrive a gate and a
+# subtree later than the rest of their domain (1.5 ns of spread within
+# clk_acc in run top_recovery1). Each such gate is fed instead by a branch
+# of its own from a buffer beside its domain's clock gate, and is aligned
+# as a group of its own (align_clock.tcl).
+
+set feed_master [[ord::get_db] findMaster $::env(CLOCK_GATE_FEED_BUFFER)]
+set feeds [dict create]
+foreach clock {clk_acc clk_fe} gate {u_clk_rst.u_acc_gate.u_cell u_clk_rst.u_fe_gate.u_cell} {
+  set root [$block findInst $gate]
+  lassign [$root getLocation] gate_x gate_y
+  set feed     [odb::dbInst_create $block $feed_master clock_gate_feed_$clock]
+  set feed_net [odb::dbNet_create $block clock_gate_feed_${clock}_net]
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect [[$root findITerm GCLK] getNet]
+  [$feed findITerm X] connect $feed_net
+  $feed setLocation $gate_x [expr {$gate_y + [[$root getMaster] getHeight]}]
+  $feed setPlacementStatus PLACED
+  dict set feeds $clock [list $feed_net [microns $gate_x] [microns $gate_y]]
+}
+
+# The cell that drives a clock pin's tree, through buffers and inverters
+proc tree_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inputs {}
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        lappend inputs $term
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return [$driver getName]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+set roots [dict create u_clk_rst.u_acc_gate.u_cell clk_acc u_clk_rst.u_fe_gate.u_cell clk_fe]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [string match u_clk_rst.* [$inst getName]]} {
+    continue
+  }
+  set pin  [$inst findITerm CLK]
+  set root [tree_root $pin]
+  if {![dict exists $roots $root]} {
+    continue
+  }
+  set clock [dict get $roots $root]
+  lassign [dict get $feeds $clock] feed_net feed_x feed_y
+  lassign [$inst getLocation] x y
+  set points [path_points $feed_x $feed_y [microns $x] [microns $y] y $::env(CLOCK_TRUNK_STEP)]
+  set tag    clock_gate_branch_$gate_count
+  set count  [build_chain $tag $feed_net [list $pin] $points $trunk_master ""]
+  utl::info FLW 158 "Branch to [$inst getName] ($clock): $count buffers."
+  incr gate_count
+}
+
 # Arrivals are read with test_mode at 0, so tclk does not mix in.
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement

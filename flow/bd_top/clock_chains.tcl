@@ -38,7 +38,8 @@ proc path_points {x0 y0 x1 y1 first step} {
 }
 
 # A chain of buffers at the given points, from source_net to the loads,
-# which are moved off source_net. Every net of the chain gets the trunk rule.
+# which are moved off source_net. Every net of the chain gets the rule, if
+# one is given.
 # Nets and buffers are named apart, since a netlist that gives a wire and a
 # cell one name cannot be read back (Yosys stops on it).
 proc build_chain {tag source_net loads points master rule} {
@@ -54,7 +55,9 @@ proc build_chain {tag source_net loads points master rule} {
     set inst [odb::dbInst_create $block $master "${tag}_$index"]
     set next [odb::dbNet_create $block "${tag}_net_$index"]
     $next setSigType CLOCK
-    $next setNonDefaultRule $rule
+    if {$rule ne ""} {
+      $next setNonDefaultRule $rule
+    }
     [$inst findITerm A] connect $driver_net
     [$inst findITerm X] connect $next
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]

@@ -52,13 +52,12 @@ endif
 # ============================================================================
 # Floorplan
 # ============================================================================
-# The die is 1.6:1, with the bank column in the west, the spine and the lane
-# quad in the east. Its width gives the spine room for the top's logic at a
-# local density of about 0.55, and its height follows from the aspect ratio.
-# Both origins stay on the 0.48 um site and 0.42 um track grid, and the core
-# edges on the 3.78 um row grid.
-export DIE_AREA  = 0 0 3574.08 2233.98
-export CORE_AREA = 10.08 11.34 3564.00 2222.64
+# The die is the die-area goal's outline at 1.6:1, with the bank column in
+# the west, the spine and the lane quad in the east. Both origins stay on
+# the 0.48 um site and 0.42 um track grid, and the core edges on the 3.78 um
+# row grid (551 rows).
+export DIE_AREA  = 0 0 3368.64 2105.46
+export CORE_AREA = 10.08 11.34 3358.56 2094.12
 
 # Bank column, flush with the west core edge, bank 0 at the bottom
 export BANK_ENTRY_STRIP = 40.32
@@ -69,7 +68,14 @@ export BANK_TIE_GAP     = 1.26
 # Lane quad, flush with the east core edge, with feed strips of at least
 # LANE_FEED_STRIP above and below
 export LANE_GAP        = 20.16
-export LANE_FEED_STRIP = 90.30
+export LANE_FEED_STRIP = 75.60
+
+# Rows only where the top's cells belong: a band of FEED_STRIP_ROWS rows
+# along each feed strip's lane edge for the lane port registers, and the
+# spine over SPINE_ROW_WIDTH east of the bank column. The rest of the strips
+# and the spine's east side carry wires alone.
+export FEED_STRIP_ROWS ?= 4
+export SPINE_ROW_WIDTH ?= 534.24
 
 # Rows stop this far from every macro and lane edge.
 export ROW_HALO = 5.04
@@ -92,12 +98,11 @@ export PIN_SIDES = clk_vit:west tclk:west div_sync:west rst_n:west s_llr_*:west 
 # pin edges than ROW_HALO.
 export MACRO_HALO = $(ROW_HALO) $(BANK_TIE_GAP)
 
-# At the rows' own uniform density the placer spreads the logic over the
-# whole spine and both feed strips, and the wires grow by half. Packed at
-# 0.8 into the first die's 510 um spine, the logic left 18,911 global-route
-# overflow on Metal4. The placer's routability mode inflates cells against
-# an estimate that reads most tiles as full, and only lengthens wires.
-export PLACE_DENSITY          = 0.55
+# The rows hold the design's cells at 50%, and placement repair, the tree
+# and hold repair add to them, so the placer's target sits above that. The
+# placer's routability mode inflates cells against an estimate that reads
+# most tiles as full, and only lengthens wires.
+export PLACE_DENSITY          = 0.60
 
 # The reset inputs assert asynchronously and are bounded by set_max_delay
 # alone, so the placement check accepts them without an input delay.
@@ -127,6 +132,7 @@ export CTS_BUF_DISTANCE     = 300
 export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                               -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
 export CLOCK_BALANCE_TCL       = $(TOP_DIR)/balance_clock.tcl
+export CLOCK_GATE_FEED_BUFFER  = sg13g2_buf_16
 export CLOCK_ALIGN_TCL         = $(TOP_DIR)/align_clock.tcl
 export CLOCK_BALANCE_BUFFER    = sg13g2_buf_4
 export CLOCK_BALANCE_LIMIT     = 40
@@ -190,8 +196,8 @@ export POST_DETAIL_ROUTE_TCL        = $(TOP_DIR)/post_detail_route.tcl
 # (+0.08 ns in its own session, -0.05 ns once routed and extracted). The
 # last rounds are slow, so that the routes of a fast round are checked at
 # the slow corner (a repeater that a late round added drove 567 fF at
-# sign-off in top_pass6), and the conditional ones run while pins stay
-# over a limit. The SRAM round buffers the SRAM data outputs that come near
+# sign-off in top_pass6), and the conditional ones run while a pin stays
+# over a limit or a signal net inside the repair's margins. The SRAM round buffers the SRAM data outputs that come near
 # their limit (eco_sram_outputs.tcl). A hold round at the fast corner
 # follows, since the rounds after the second fast one left hold at +0.037 ns
 # at sign-off against the margin of 0.08 ns (run top_pass7). Its delay cells
@@ -199,7 +205,11 @@ export POST_DETAIL_ROUTE_TCL        = $(TOP_DIR)/post_detail_route.tcl
 # corner at sign-off (run make_signoff3), which a fast round does not check:
 # a slow round takes the slow corner's limits back to its margin, and a
 # second hold round, which finds nothing to do if the slow round changed
-# nothing, restores the hold margin last.
+# nothing, restores the hold margin last. A round that changes nothing is
+# neither routed nor extracted, and the round table (rounds.txt in the eco
+# reports) lists what each round changed. The last four rounds changed
+# nothing in make_signoff5; they stay until a build of this floorplan shows
+# what its rounds change.
 export ECO_ROUNDS              = tree align fast slow slow fast slow slow_if slow_if sram hold slow hold
 export ECO_TREE_TCL            = $(TOP_DIR)/eco_clock_tree.tcl
 export ECO_ALIGN_TCL           = $(TOP_DIR)/eco_clock_align.tcl

@@ -113,6 +113,37 @@ set site_width [$row_site getWidth]
 cut_rows_at $block [list $column $quad]
 
 # ============================================================================
+# Routing-only areas
+# ============================================================================
+# Rows stand only where the top's cells belong. Each feed strip keeps
+# FEED_STRIP_ROWS rows along the lanes' port edge for the lane port
+# registers, and the spine keeps rows over SPINE_ROW_WIDTH east of the bank
+# column. The rest carries wires alone, so it loses its rows and is blocked
+# for the placer, which ignores missing rows.
+
+set routing_only {}
+lassign $quad quad_x0 quad_y0 quad_x1 quad_y1
+if {[info exists ::env(FEED_STRIP_ROWS)]} {
+  # Whole rows, counted from the first row clear of the lanes' halo
+  set band  [expr {$::env(FEED_STRIP_ROWS) * $row_height}]
+  set north [expr {[$core yMin] + (($quad_y1 - [$core yMin] + $row_height - 1) / $row_height) * $row_height}]
+  set south [expr {[$core yMin] + (($quad_y0 - [$core yMin]) / $row_height) * $row_height}]
+  lappend routing_only [list $quad_x0 [expr {$north + $band}] [$core xMax] [$core yMax]]
+  lappend routing_only [list $quad_x0 [$core yMin] [$core xMax] [expr {$south - $band}]]
+}
+if {[info exists ::env(SPINE_ROW_WIDTH)]} {
+  set spine_x0 [lindex $column 2]
+  set spine_x1 [expr {$spine_x0 + round($::env(SPINE_ROW_WIDTH) * $dbu)}]
+  if {$spine_x1 < $quad_x0} {
+    lappend routing_only [list $spine_x1 [$core yMin] $quad_x0 [$core yMax]]
+  }
+}
+cut_rows_at $block $routing_only
+foreach box $routing_only {
+  odb::dbBlockage_create $block {*}$box
+}
+
+# ============================================================================
 # Tie rows
 # ============================================================================
 

@@ -36,13 +36,32 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
+# Slack and limits as the round reads them
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set over_limit [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
+set near_nets [nets_over_limits $::env(SLEW_MARGIN) $::env(CAP_MARGIN)]
+utl::info FLW 167 "Nets inside the slew or capacitance margin at $corner: [llength $near_nets]."
+set before [format "%+.3f %+.3f %d %d %.3f %.3f" [worst_slack -max] [worst_slack -min] $over_limit [llength $near_nets] \
+              [expr {1 - [sta::max_capacitance_check_slack_limit]}] [expr {1 - [sta::max_slew_check_slack_limit]}]]
+
+# The round's record for rounds.sh: cells inserted, resized and removed, nets
+# routed again, whether the database changed, then the figures above.
+proc write_round {inserted resized removed rerouted changed} {
+  set out [open $::env(ECO_SUMMARY) w]
+  puts $out "$inserted $resized $removed $rerouted $changed $::before"
+  close $out
+}
+
 # ============================================================================
 # Repair
 # ============================================================================
 set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
 }
 
 # The pins of every net, to find the nets that the round changes
@@ -133,29 +152,30 @@ if {$script ne ""} {
   # which the resizer cannot buffer (RSZ-0075). It loses its wire, a strong
   # buffer beside its driver takes its loads, and the incremental global
   # route plans it anew. A net that an SRAM or a lane drives gets its
-  # buffer at the driving pin instead (an SRAM data output has 64 fF).
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set violators [sta::redirect_string_end]
-  set detoured {}
-  foreach line [split $violators "\n"] {
-    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+  # buffer at the driving pin instead (an SRAM data output has 64 fF). A net
+  # that was inside the margins on the extracted wires and that the repair
+  # left as it was is treated alike, since the resizer plans on a Steiner
+  # estimate that does not see the detour.
+  set detoured [nets_over_limits 0 0]
+  foreach name $near_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [lsearch -exact $detoured $name] >= 0
+        || ![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_pins $net]} {
       continue
     }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map [list \[ \\\[ \] \\\]] $inst_name]]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
     }
-    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
-      utl::error FLW 162 "Pin $inst_name/$pin_name of the limit report not found."
-    }
-    if {[$net getSigType] ne "CLOCK" && [lsearch -exact $detoured $net] < 0} {
-      lappend detoured $net
+    set driver_name [[$driver getInst] getName]
+    if {[dict exists $masters $driver_name] && [dict get $masters $driver_name] eq [[[$driver getInst] getMaster] getName]} {
+      lappend detoured $name
     }
   }
   set dbu [$block getDbUnitsPerMicron]
   set pin_buffers 0
-  foreach net $detoured {
+  foreach name $detoured {
+    set net [$block findNet $name]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       continue
@@ -179,19 +199,47 @@ if {$script ne ""} {
       -buffer_name detour_buffer -net_name detour_net
   }
   utl::info FLW 166 "Buffers at macro and lane output pins: $pin_buffers."
-  utl::info FLW 163 "Nets over a limit planned anew: [llength $detoured]."
+  utl::info FLW 163 "Nets over a limit or inside its margin planned anew: [llength $detoured]."
+}
+
+# ============================================================================
+# Changes of the round
+# ============================================================================
+set changed [dict create]
+set inserted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    dict set changed $name $inst
+    incr inserted
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name $inst
+  }
+}
+set resized [expr {[dict size $changed] - $inserted}]
+set removed [expr {[dict size $masters] + $inserted - [llength [$block getInsts]]}]
+
+set moved_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND}
+      && (![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_pins $net])} {
+    lappend moved_nets $net
+  }
+}
+
+# The database is left as it was read, so the round is neither placed,
+# routed nor extracted again.
+if {[dict size $changed] == 0 && $removed == 0 && [llength $moved_nets] == 0} {
+  utl::info FLW 158 "ECO round $round at $corner changed nothing."
+  write_round 0 0 0 0 0
+  exit
 }
 
 # Cells that kept their master stay where they are during legalization.
-set changed {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
+  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement {*}[expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : ""}]
@@ -200,12 +248,12 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-utl::info FLW 151 "ECO round $round at $corner: [llength $changed] new or resized cells."
+utl::info FLW 151 "ECO round $round at $corner: $inserted new and $resized resized cells, $removed removed."
 
 # Nets on a changed cell, and nets whose pins changed, lose their wires and
 # are routed again.
 set rerouted 0
-foreach inst $changed {
+foreach inst [dict values $changed] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -218,12 +266,8 @@ foreach inst $changed {
     }
   }
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_pins $net]} {
+foreach net $moved_nets {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
@@ -277,3 +321,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 write_db $::env(ECO_OUTPUT)
+write_round $inserted $resized $removed $rerouted 1

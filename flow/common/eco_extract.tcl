@@ -29,8 +29,8 @@ report_tns -max
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# A round marked as conditional in ECO_ROUNDS runs only if this list is not
-# empty.
+# Pins over a limit, nets inside the repair's margins, and the share of its
+# limit that the worst pin uses
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violators [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
@@ -38,3 +38,13 @@ set out [open [file rootname $::env(ECO_SPEF)].violators w]
 puts $out $violators
 close $out
 utl::info FLW 172 "Pins over the slew or capacitance limit at $corner: $violators."
+
+set near_nets [llength [nets_over_limits $::env(SLEW_MARGIN) $::env(CAP_MARGIN)]]
+utl::info FLW 167 "Nets inside the slew or capacitance margin at $corner: $near_nets."
+set cap_used  [expr {1 - [sta::max_capacitance_check_slack_limit]}]
+set slew_used [expr {1 - [sta::max_slew_check_slack_limit]}]
+utl::info FLW 173 [format "Worst pin at %s: %.1f%% of its capacitance and %.1f%% of its slew limit." \
+                     $corner [expr {100 * $cap_used}] [expr {100 * $slew_used}]]
+set out [open [file rootname $::env(ECO_SPEF)].slack w]
+puts $out [format "%+.3f %+.3f %d %.3f %.3f" [worst_slack -max] [worst_slack -min] $near_nets $cap_used $slew_used]
+close $out
