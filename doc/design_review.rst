@@ -120,3 +120,63 @@ L1    A commit in flight when ``rst_n`` is   minor     Rule settled in the Inter
                                                        ``CFG_VALID`` shows which, and
                                                        software commits again.
 ====  =====================================  ========  ==================================  ==========================
+
+5 Area-recovery review
+======================
+
+The plan to close the die-area goal (specification, section 7.3) was
+reviewed before its RTL was final, and the changed plan once more by a
+reviewer who had no part in it (V1 to V4). The findings are listed below. The
+covers are the runs of the recovered design so far, and a cover that has
+not run yet says so.
+
+====  =====================================  ========  ==================================  ==========================
+ID    Failing case                           Severity  Fix                                 Cover
+====  =====================================  ========  ==================================  ==========================
+A1    A register between the bank data       serious   The selects stay combinational in   load and abort runs of
+      register and the lane port register              ``clk_acc``, one stage beside       the locked bench
+      makes a load six ``clk_acc`` cycles              each bank, and end at the one       (pass); placed timing
+      and lets a word reach the lane after             lane port register in the feed      of the chain in run
+      the abort beat. Moving the port                  strip.                              ``top_recovery1``
+      register beside the banks puts up to
+      3 mm of wire into the one-cycle
+      crossing to ``clk_vit``.
+A2    With both corners loaded, repair       serious   Hold stays in one-corner sessions.  round table of the next
+      reads the gated clocks' slow latency             The rounds are reused by the        routed build (not run
+      at the fast corner and starts hold               content of their inputs, and a      yet); reuse shown on a
+      at -2.0 ns on scan inputs and                    round that changes nothing is       routed lane database
+      removal checks.                                  neither routed nor extracted.
+A3    A gate hung on a leaf of the tree      serious   One gate for each group that one    run ``top_recovery1``:
+      delays its registers by a gate and a             enable serves, fed by a branch of   1.48 ns of spread within
+      subtree, about 1 ns against 0.15 ns              its own from its domain's clock     ``clk_acc`` with the
+      of skew and 0.49 ns of insertion                 gate. The alignment and the clock   gates on leaves, 0.18 ns
+      left.                                            report measure through the gates.   between group medians
+                                                                                           with the branches
+A4    Removing the hold multiplexers alone   serious   Budget first (section 7.3): gates   section 7.3; global route
+      frees about 80,000 um2 in the top,               on the lane's mother-code buffer    of run ``top_recovery1``
+      against a gap of about 204,000 um2               narrow the lane by 58.56 um, and
+      in a 468 um spine.                               the crossbar chain halves the
+                                                       bank data across the spine.
+A5    At the goal the 50% target counts      serious   Rows stand only where the top's     utilization script at
+      about 1.36 mm2 of rows, and the                  cells belong: spine rows 518.88 um  the goal's outline: 49.9%
+      recovered cells would read 38 to 43%.            wide, four rows in each feed        (run ``top_recovery1``)
+                                                       strip, the rest routing-only.
+V1    The feed strips carry about 290 nets   serious   The global-route trial checks the   build d of run
+      at the quad's west end against about             strips before the floorplan is      ``top_recovery1``: no
+      249 horizontal tracks in 77.7 um, and            built on. If they overflow, the     horizontal overflow in
+      section 7.3 did not count them.                  lane loses rows for wider strips.   the strips
+V2    ``FEED_STRIP_ROWS`` of 4 gave three    minor     The band is counted in whole rows   utilization script at the
+      rows in each strip, because the band             from the first row clear of the     goal's outline: 50.0%
+      was measured from the lanes' halo.               halo (``rows.tcl``).                (run ``top_recovery1``)
+V3    The 59 ``pclk`` gates are not          minor     None yet. Their registers arrived   flat clock report of the
+      aligned, and a gate with its buffer              0.58 ns apart from the rest of      first routed build (not
+      level puts its registers 0.42 to                 ``pclk`` after the tree, within     run yet)
+      0.59 ns behind the rest of ``pclk``.             0.7 ns. If the routed build goes
+                                                       over, they get branches as the
+                                                       ``clk_acc`` gates have.
+V4    The scheduler's result gates take      minor     The four gates were taken out and   RTL; run
+      their enable from a lane's                       the result registers keep their     ``recovery_budget``
+      ``clk_vit`` register, and the                    multiplexers.
+      crossing skew at a gate is not
+      measured.
+====  =====================================  ========  ==================================  ==========================

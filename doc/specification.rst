@@ -39,9 +39,18 @@ because their arming registers start random and one start left the lane's
 armed at the first edge (run ``make_signoff4``). Neither level's
 synthesized netlist is changed by them apart from source attributes, and
 all 24 gate-level runs of the top pass with them (runs ``make_signoff5`` and ``make_signoff6``).
-The die that the floorplan and the
-utilization targets give is 3574.08 x 2233.98 um (7.98 mm2), derived in
-section 7.2.
+Release 1.0 (commit ``0430ba8``) is that design, on a die of 3574.08 x
+2233.98 um (7.98 mm2).
+
+The freeze was lifted for area recovery, because three attempts
+at the die-area goal's outline missed for want of rows and tracks in the
+spine (run ``top_outline``). The crossbar became a chain of selects beside
+the banks, register groups that one enable serves are clocked through clock
+gates of their own, and the divided domains release their resets through
+release registers of their own clocks. Function at the ports, the load
+latency and the reference model are unchanged, and the locked benches pass
+as they stand. The die is now held to the goal at 3368.64 x 2105.46 um,
+derived in sections 7.2 and 7.3.
 
 2 Units
 =======
@@ -62,8 +71,10 @@ Unit                  Clock             Function
                                         port
 ``sched``             clk_acc           boundary table, candidate queues, lane
                                         dispatch, retire, EOB records
-``xbar``              clk_acc           four 64-bit AND-OR buses, one for each
-                                        lane, with a register at each lane port
+``xbar``              clk_acc           four 60-bit buses, each a chain of one
+                                        select beside every bank
+                                        (``xbar_select``), with a register at
+                                        each lane port
 ``dci_out``           clk_acc, clk_fe   16-record FIFO and AXI4-Stream master
 ``apb_regs``          pclk, clk_acc     pending registers, commit handshake,
                                         staged and active sets, status
@@ -223,8 +234,8 @@ clk_acc cycle  Stage                                           Place
 0              load address and enable registered at the       bank slice
                SRAM pins
 1              SRAM read                                       bank
-2              bank data register, gated onto the bus of the   spine
-               lane being served
+2              bank data register, selected onto the chain of  spine
+               the lane being served beside its bank
 3              crossbar register at the lane port              feed strip
 4              lane input register, on the ``clk_vit`` edge    lane
                that ``acc_phase`` marks
@@ -285,7 +296,13 @@ can lengthen a cycle.
 ----------
 
 ``rst_n`` resets the three related domains through one synchronizer on
-``clk_vit``. ``presetn`` resets the APB domain through its own synchronizer on
+``clk_vit``. Its release reaches the ``clk_acc`` and ``clk_fe`` registers
+through one release register of each of those clocks
+(``acc_release_q``, ``fe_release_q``), so that each domain's reset tree
+starts at a register of its own clock and the release crosses from
+``clk_vit`` one register wide. Each of the two domains therefore takes its
+first edge out of reset one cycle of its own clock after the edge that
+released it before. Reset asserts in every domain at once. ``presetn`` resets the APB domain through its own synchronizer on
 ``pclk``. What each reset alone does is given in the Interface Specification,
 section 7. The configuration crosses from ``pclk`` to ``clk_acc`` by a
 four-phase request and acknowledge through two-flop synchronizers, whose reset
@@ -347,24 +364,28 @@ the ports, ``acs`` sits below it in the middle of the lane as one compact
 region, and ``traceback`` lies between ``acs`` and the SRAM pins. The regions
 steer global placement only.
 
-The core is derived from the first synthesis with scan flops, as listed below.
+The core is derived from the synthesis with scan flops, as listed below
+(run ``lane_recovery1``). The lane's height is set by the top's die, so
+its width follows from its cells. Release 1.0 had 444,500 um2 of cells and
+a die of 1037.76 x 953.82 um. The clock gates on the mother-code buffer
+entries took 28,600 um2 off (section 7.3).
 
 ==================================  ==============  ===========================
 Item                                Value           Derivation
 ==================================  ==============  ===========================
-Standard-cell area                  444,500 um2     scan-replaced netlist
+Standard-cell area                  416,000 um2     scan-replaced netlist
 Target utilization                  52%             the specification's
-Placeable core                      855,000 um2     cell area / 0.52
-SRAM with keep-out                  about 112,000   784.48 x 118.78, 10 um and
+Placeable core                      800,000 um2     cell area / 0.52
+SRAM with keep-out                  about 112,700   784.48 x 118.78, 10 um and
                                     um2             20 um halo
-Core                                1028.16 x       249 rows of 3.78 um, aspect
-                                    941.22 um       about 1.1
-Die                                 1037.76 x       core and supply margins
+Core                                969.60 x        249 rows of 3.78 um
+                                    941.22 um
+Die                                 979.20 x        core and supply margins
                                     953.82 um
 ==================================  ==============  ===========================
 
-The aspect of about 1.1 lets the quad of two lanes by two fill the top's
-1.6:1 die east of the bank column with a spine of about 500 um.
+Two lanes side by side and two above each other fill the top's die east of
+the bank column with a spine of 585.44 um.
 
 7.2 Top
 -------
@@ -394,40 +415,128 @@ carries the clock trunk and the soft-symbol nets from the SW corner to the
 spine.
 Channels between lanes are at most 30 um. Signals route on Metal1 to Metal5.
 
-The die follows from the room that the top's logic needs in the spine and
-from the 1.6:1 aspect, as derived below. The lane quad alone would set a
-height of 2109.24 um and a spine of 510.56 um, but the top's logic
-(690,000 um2 of cells after the clock tree in run ``top_pass2``) then sat at
-a local density of 0.8 there and left 18,911 global-route overflow. At a
-density of about 0.55 it needs some 1.25 mm2 beside the banks, so the die
-grows by 27 rows in height and the aspect gives the width (run
-``top_floorplan2``).
+The die is held to the die-area goal of the specification (7.1 mm2) at
+1.6:1. Release 1.0 used a die of 3574.08 x 2233.98 um (7.98 mm2), widened
+for the spine's routing, and three attempts at the goal's outline missed
+it for want of rows and vertical tracks in the spine (run
+``top_outline``). The outline below is the goal's, with the narrower lane
+of section 7.1. Section 7.3 gives the budget that it rests on.
 
 ================================  ==============  ==============================
 Item                              Value (um)      Derivation
 ================================  ==============  ==============================
-Lane                              1037.76 x       section 7.1
+Die                               3368.64 x       largest die under the goal
+                                  2105.46         on the site and track grids,
+                                                  1.59996:1 (7.09 mm2)
+Core                              3348.48 x       551 rows of 3.78 um, 10.08
+                                  2082.78         and 11.34 um margins
+Lane                              979.20 x        section 7.1
                                   953.82
 Channel between lanes             20.16           at most 30
-Core height                       2211.30         585 rows of 3.78 um
-Die                               3574.08 x       core with 11.34 and 10.08 um
-                                  2233.98         margins, at 1.600:1
-                                                  (7.98 mm2)
-Feed strips                       141.75 each     what the lanes and their
+Feed strips                       77.49 each      what the lanes and their
                                                   channel leave of the core
                                                   height
 Bank column                       2023.38 tall    eight banks, four 110.04 um
                                                   channels, 40.32 um entry strip
-Spine                             673.76 wide     what the banks and the quad
+Spine                             585.44 wide     what the banks and the quad
                                                   leave of the core width
 ================================  ==============  ==============================
 
-The top's placeable core is the core less banks, lanes, channels and halos.
-Its utilization is measured on the rows and listed against the 50% target.
-The rows offer more room than the cells need at 50%, because the bank
-column and the quad fix the die's shape. The placer packs the logic to a
-local density of 0.55 around its connections rather than over the whole
-spine and both feed strips, which keeps the strips free for the lane buses.
+Rows stand only where the top's cells belong, so that the utilization
+target counts the room that the logic uses. The spine has rows over
+534.24 um east of the bank column, and its east side, 41.12 um wide beside
+the lane quad, carries wires alone. Each feed strip has four rows along the
+lanes' port edge for the lane port registers and their antenna diodes,
+and the rest of the strip carries the lane buses. The strips above and
+below the bank column and the bank tie rows keep their rows. The
+routing-only areas are blocked for the placer as well, because it ignores
+missing rows.
+
+7.3 Budget at the goal's outline
+--------------------------------
+
+Run ``top_outline`` showed why the 1.0 floorplan fails at the goal's
+outline. The 468.32 um spine had to hold about 740,000 um2 of placed cells,
+of which about 311,000 um2 were the configuration copies and the DCI FIFO
+in flip-flops with a hold multiplexer on every bit, and it carried every
+bank's data to the crossbar registers at both of its ends. The changes
+below answer those figures. Cell areas are from a synthesis of each unit
+alone against the slow Liberty, before scan flops are swapped in (run
+``recovery_budget``).
+
+================================  ==================  ===================  ==========================
+Change                            Answers             Cells (um2)          Room or tracks
+================================  ==================  ===================  ==========================
+Crossbar as a chain of selects,   vertical overflow   0                    at most 4 x 61 bank-data
+one stage beside each bank        of the far banks'                        bits across the spine,
+(``xbar_select``)                 data (attempt 2)                         against 8 x 60 to both
+                                                                           ends
+62 clock gates on the             311,000 um2 of      ``apb_regs``         rows in the spine
+configuration copies (pending     copies and FIFO     156,554 to 120,081
+groups, staged set, two active    (attempt 3)
+sets)
+16 clock gates on the DCI FIFO    same                ``dci_out``          rows in the spine
+entries                                               87,464 to 69,340
+4 clock gates on the scheduler's  same                ``sched`` -651,      rows in the spine
+record register and the ingress                       ``llr_ingress``
+entries and stage                                     -3,026
+144 clock gates on the            lane width          ``derm`` -26,851     lane 58.56 um narrower,
+mother-code buffer entries and                        and ``lane_ctrl``    spine 117.12 um wider
+2 on the lane header and RNTIs                        -1,713 a lane        (244,000 um2 of core)
+Release registers for the         recovery path       2 flip-flops         no delay cell on a reset
+``clk_acc`` and ``clk_fe``        through 2.1 ns of                        net
+resets                            delay cells in
+                                  ``make_signoff6``
+================================  ==================  ===================  ==========================
+
+Rows and cells are budgeted together, because the target counts rows.
+With the lane at 416,000 um2 of scan-replaced cells at 52%
+(run ``lane_recovery1``) the spine is 585.44 um wide. The top's
+scan-replaced netlist holds 620,000 um2 of cells (run ``top_recovery1``,
+build d, with the selects of each bank kept apart), so 1.24 mm2 of
+placeable rows give 50%. The rows listed in section 7.2 give 1,287,765 um2,
+of which 1,240,329 um2 are placeable, and the project's utilization script
+reads 50.0% there. Placement repair, the tree and hold repair add
+cells on top of that, so the rows' local density after the tree is above
+0.5. The routing-only band and the cleared feed strips give the spine's
+routes the room that attempt 2 lacked.
+
+The tracks at the spine's worst cross-section are counted with the global
+router's adjustments (Metal2 35% and Metal4 85% usable at a 0.48 um pitch).
+The 585.44 um spine offers about 1,460 vertical tracks, against about 1,170
+in the 468.32 um spine of the attempts. The crossbar then carries at most
+244 bank-data bits past any point, and the ingress data, the load addresses,
+the lane results and the DCI records add about 300 more.
+
+The feed strips carry each lane pair's buses at the quad's west end: two
+60-bit chain ends with their valids, the 64-bit control beat, the lane
+results and the lanes' controls, about 290 nets against about 249
+horizontal tracks in 77.7 um (Metal3 half and Metal5 85% usable). The
+strips are not sized from that count, and the global-route trial is their
+check: build d of run ``top_recovery1`` left no horizontal overflow in the
+strips.
+
+Clock gates add a stage to the tree. In the lane the 144 entry gates sit
+one level above the registers, and the lane's insertion delay in its timing
+view rose from 1.06 to 1.51 ns (run ``lane_recovery1``), with the spread of
+the lane's registers at 0.28 ns. At the top each gate of ``clk_acc`` and
+``clk_fe`` is fed by a branch of its own from a buffer beside its domain's
+clock gate, and each gate's registers are aligned as a group of their own,
+so the alignment and the clock report measure through the gates. With the
+gates on leaves the registers of ``clk_acc`` spread over 1.48 ns, and with
+the branches the group medians came within 0.18 ns of each other (run
+``top_recovery1``). Release 1.0 left 0.49 ns of the 5.1 ns insertion limit
+and 0.15 ns of the 0.7 ns skew limit in ``make_signoff6``. The lanes' rise
+takes most of that insertion margin, so the target of the alignment is the
+item to close in the routed build. The gates of ``pclk`` stay on the leaves
+of its tree, where their registers arrived 0.58 ns apart from the rest of
+``pclk`` in the same run.
+
+Latch arrays for the candidate tables and the DCI FIFO are not used. With
+the rows cut to the target, fewer cells only make more of the spine
+routing-only, and the cell density in the rows stays set by what repair and
+the tree add. They would take about 81,000 um2 more off the top, which
+becomes a wider routing band at the same outline.
 
 8 Size
 ======
@@ -447,11 +556,17 @@ All levels (four lanes)        147,000      n/a          n/a
 =============================  ===========  ===========  ==================
 
 ``N_BFLY`` is 16, the count nearest the plan's lane figure. A butterfly maps
-to about 512 cells, and the 144 x 12-bit mother-code buffer, the 64 x 14-bit
-path metrics and the three copies of the configuration (pending, staged and
-active) are plain registers, each bit with its own enable multiplexer, since
-the kit has no enable flip-flop. The top's figure is from an earlier RTL and
-counts the repair buffers of synthesis, which placement removes.
+to about 512 cells. The kit has no enable flip-flop, so a register that
+holds its value needs a multiplexer on every bit. Register groups that one
+enable serves are therefore clocked through a clock gate of their own
+instead: the mother-code buffer entries, the lane header and RNTIs, the
+three copies of the configuration (pending, staged and active), the DCI FIFO
+entries, the DCI record register and the ingress entries and stage. The
+64 x 14-bit path metrics load on every cycle and need neither. The top's
+figure in the table is from an earlier RTL and counts the repair buffers of
+synthesis, which placement removes. With the gates, synthesis counts 22,256
+cells in the lane (run ``lane_recovery1``), and the top's scan-replaced
+netlist holds 620,000 um2 of cells (run ``top_recovery1``, build d).
 
 9 Clock tree
 ============

@@ -55,4 +55,7 @@ Run                      Level    Stage reached  WNS     TNS     Hold    Overflo
 ``make_signoff5``        bd_top   repair rounds  +0.182  0.00    +0.051  0         0       858,382  sign-off
 ``make_signoff6``        bd_lane  GDS            +0.215  0.00    +0.031  0         0       513,118  sign-off
 ``make_signoff6``        bd_top   repair rounds  +0.182  0.00    +0.051  0         0       858,382  sign-off
+``lane_recovery1``       bd_lane  GDS            +0.292  0.00    +0.093  0         0       494,272  sign-off
+``top_recovery1`` (a)    bd_top   global route   n/a     n/a     n/a     10,410    n/a     n/a      flow
+``top_recovery1`` (d)    bd_top   global route   +0.01   0.00    +0.08   238       n/a     n/a      flow
 =======================  =======  =============  ======  ======  ======  ========  ======  =======  ========

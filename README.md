@@ -31,19 +31,41 @@ commit `ff7323a`, the same design and flow files). Open, each in
   vertical tracks for the crossbar's bank buses and rows for the
   configuration copies and DCI FIFO in flip-flops.
 
-The RTL is frozen at commit `d98f97b`, which registers each lane's
-`lane_idle` in the scheduler, the one change that the top's first pass
-(run `top_pass2`) called for. Three later commits (`5a6e3e8`, `a321b72`,
-`ef26ed8`) change only simulation assertions, which synthesis drops. The die is
-3574.08 x 2233.98 um (7.98 mm2, 1.600:1), derived in section 7.2 of the
-specification, with bank channels of 110.04 um. Hand-off views and the chip
-team's datasheet are described in `doc/integration.rst`.
+The table below and the picture are from release 1.0. Since then the
+design has been reworked for area (release 1.1, in progress, not yet run
+through `make signoff`): the crossbar is a chain of selects beside the
+banks, register groups that one enable serves are clocked through clock
+gates instead of a multiplexer on every bit, the divided domains release
+their resets through registers of their own clocks, the lane is 979.20 x
+953.82 um and the top's die is the goal's outline, 3368.64 x 2105.46 um
+(7.09 mm2), with rows only where the top's cells belong. The budget is in
+section 7.3 of the specification. What the head has shown so far:
+
+| Item | Release 1.0 | Head | Run |
+|---|---|---|---|
+| Lane die | 1037.76 x 953.82 um | 979.20 x 953.82 um | `lane_recovery1` |
+| Lane sign-off | `SIGNOFF PASS` | 29 checks pass; record fails on moved figures | `lane_recovery1` |
+| Lane power | 48.9 mW | 36.1 mW | `lane_recovery1` |
+| Lane setup, hold | +0.215, +0.031 ns | +0.292, +0.093 ns | `lane_recovery1` |
+| Lane insertion delay (view) | 1.06 ns | 1.51 ns | `lane_recovery1` |
+| Top die | 7.98 mm2 | 7.09 mm2 (goal 7.1) | `top_recovery1` |
+| Top utilization | 29.6% | 50.0% (floorplan) | `top_recovery1` |
+| Top global route | 0 overflow | 238 overflows after 30 iterations, not yet routed | `top_recovery1` |
+| Top placed wire length | n/a | 3.67 m | `top_recovery1` |
+
+Release 1.0's RTL was frozen at commit `d98f97b`, which registers each
+lane's `lane_idle` in the scheduler, the one change that the top's first
+pass (run `top_pass2`) called for. Three later commits (`5a6e3e8`,
+`a321b72`, `ef26ed8`) change only simulation assertions, which synthesis
+drops. Its die is 3574.08 x 2233.98 um (7.98 mm2, 1.600:1), with bank
+channels of 110.04 um. Hand-off views and the chip team's datasheet are
+described in `doc/integration.rst`, for release 1.0's database.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured
-figure, with the run that measured it (records in `runs/`) and the commit
-whose sources the run used.
+The table gives each target of the specification against the latest
+`make signoff` figure, with the run that measured it (records in `runs/`)
+and the commit whose sources the run used. Every row is release 1.0's.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -80,18 +102,30 @@ supply pins, SPEF and generated constraints per mode and corner, the
 abstract LEF and timing models of `bd_top`, the lane's LEF and Liberty, and
 the flat clock reports), as section 11 of the integration notes lists them.
 Run `make_signoff6` is its own run: `make signoff`, hand-off views and
-their check included, from a clean checkout of that commit. Later commits
-change only records and documents.
+their check included, from a clean checkout of that commit. The commits
+after it up to `80050c8` change only records and documents, and the area
+recovery follows them.
 
 Version 1.0 is not signed off. In that run the lane gave `SIGNOFF PASS` and
 the top `SIGNOFF OPEN`, with the die-area goal open. The die-area goal and
 the top's utilization stand open with the figures and cause given above.
 
-To rebuild it, check out the commit with the tools listed under Tools and
-run `make signoff`, which takes six and a half hours or so on 15 cores and writes its
+To rebuild it, check out commit `0430ba8` (`git checkout 0430ba8`) with
+the tools listed under Tools and run `make signoff`, which takes six and a half hours or so on 15 cores and writes its
 verdicts to `build/signoff_run/summary.txt` and the views to
 `build/handoff/`. `make handoff` and `make handoff-check` can be run again
 on its results alone.
+
+## Release 1.1
+
+Release 1.1, the area recovery, is not made yet. Its RTL, floorplan and
+clock scripts are on the head, and the lane has been built to GDS and run
+through sign-off with them (run `lane_recovery1`). The top has reached
+global route at the goal's outline (run `top_recovery1`). Still to come:
+a top build with no overflow, detailed routing and the repair rounds at
+that outline, both sign-off runs with the figures written again into
+`runs/signoff.csv`, flat timing, scan shift and the hand-off views, all from
+one clean `make signoff`.
 
 ## Layout of the repository
 
