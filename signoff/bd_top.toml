@@ -136,3 +136,11 @@ reason = "the scan inputs are held by the tester in the functional mode and reac
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# ============================================================================
+# Extra benches
+# ============================================================================
+[[extra_bench]]
+top      = "bd_top_buffer_tb"
+files    = ["tb/fe_phase.sv", "tb/apb_master.sv", "tb/llr_source.sv", "tb/dci_sink.sv", "tb/record_scoreboard.sv", "tb/dci_encoder.sv", "tests/bench/bd_top_buffer_tb.sv"]
+plusargs = ["+test=buffer"]
