@@ -58,4 +58,5 @@ Run                      Level    Stage reached  WNS     TNS     Hold    Overflo
 ``lane_recovery1``       bd_lane  GDS            +0.292  0.00    +0.093  0         0       494,272  sign-off
 ``top_recovery1`` (a)    bd_top   global route   n/a     n/a     n/a     10,410    n/a     n/a      flow
 ``top_recovery1`` (d)    bd_top   global route   +0.01   0.00    +0.08   238       n/a     n/a      flow
+``top_recovery2``        bd_top   global route   +0.23   0.00    +0.07   172       n/a     n/a      flow
 =======================  =======  =============  ======  ======  ======  ========  ======  =======  ========
