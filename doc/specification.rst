@@ -444,8 +444,12 @@ Spine                             585.44 wide     what the banks and the quad
 
 Rows stand only where the top's cells belong, so that the utilization
 target counts the room that the logic uses. The spine has rows over
-534.24 um east of the bank column, and its east side, 41.12 um wide beside
-the lane quad, carries wires alone. Each feed strip has four rows along the
+534.24 um of its width, and a band of 41.12 um beside the bank column
+carries wires alone, so that the bank channels' nets turn into the spine
+clear of cells. With the band beside the lane quad instead, the global
+router left 172 overflows, 124 of them at one channel's exit, against 121
+with the band beside the banks (runs ``top_recovery2`` and
+``top_recovery3``). Each feed strip has four rows along the
 lanes' port edge for the lane port registers and their antenna diodes,
 and the rest of the strip carries the lane buses. The strips above and
 below the bank column and the bank tie rows keep their rows. The

@@ -59,4 +59,5 @@ Run                      Level    Stage reached  WNS     TNS     Hold    Overflo
 ``top_recovery1`` (a)    bd_top   global route   n/a     n/a     n/a     10,410    n/a     n/a      flow
 ``top_recovery1`` (d)    bd_top   global route   +0.01   0.00    +0.08   238       n/a     n/a      flow
 ``top_recovery2``        bd_top   global route   +0.23   0.00    +0.07   172       n/a     n/a      flow
+``top_recovery3``        bd_top   global route   +0.17   0.00    +0.07   121       n/a     n/a      flow
 =======================  =======  =============  ======  ======  ======  ========  ======  =======  ========

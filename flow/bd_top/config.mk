@@ -72,10 +72,13 @@ export LANE_FEED_STRIP = 75.60
 
 # Rows only where the top's cells belong: a band of FEED_STRIP_ROWS rows
 # along each feed strip's lane edge for the lane port registers, and the
-# spine over SPINE_ROW_WIDTH east of the bank column. The rest of the strips
-# and the spine's east side carry wires alone.
-export FEED_STRIP_ROWS ?= 4
-export SPINE_ROW_WIDTH ?= 534.24
+# spine over SPINE_ROW_WIDTH of its width. The rest of the strips and a band
+# of the spine beside the bank column carry wires alone, which gave the bank
+# channels' exits 30% fewer global-route overflows than a band beside the
+# lanes (runs top_recovery2 and top_recovery3).
+export FEED_STRIP_ROWS    ?= 4
+export SPINE_ROW_WIDTH    ?= 534.24
+export SPINE_ROUTING_SIDE ?= west
 
 # Rows stop this far from every macro and lane edge.
 export ROW_HALO = 5.04

@@ -117,8 +117,8 @@ cut_rows_at $block [list $column $quad]
 # ============================================================================
 # Rows stand only where the top's cells belong. Each feed strip keeps
 # FEED_STRIP_ROWS rows along the lanes' port edge for the lane port
-# registers, and the spine keeps rows over SPINE_ROW_WIDTH east of the bank
-# column. The rest carries wires alone, so it loses its rows and is blocked
+# registers, and the spine keeps rows over SPINE_ROW_WIDTH of its width. The
+# rest carries wires alone, so it loses its rows and is blocked
 # for the placer, which ignores missing rows.
 
 set routing_only {}
@@ -132,10 +132,13 @@ if {[info exists ::env(FEED_STRIP_ROWS)]} {
   lappend routing_only [list $quad_x0 [$core yMin] [$core xMax] [expr {$south - $band}]]
 }
 if {[info exists ::env(SPINE_ROW_WIDTH)]} {
+  # The routing-only band lies on the side that SPINE_ROUTING_SIDE names.
   set spine_x0 [lindex $column 2]
-  set spine_x1 [expr {$spine_x0 + round($::env(SPINE_ROW_WIDTH) * $dbu)}]
-  if {$spine_x1 < $quad_x0} {
-    lappend routing_only [list $spine_x1 [$core yMin] $quad_x0 [$core yMax]]
+  set width    [expr {round($::env(SPINE_ROW_WIDTH) * $dbu)}]
+  if {$spine_x0 + $width < $quad_x0 && $::env(SPINE_ROUTING_SIDE) eq "west"} {
+    lappend routing_only [list $spine_x0 [$core yMin] [expr {$quad_x0 - $width}] [$core yMax]]
+  } elseif {$spine_x0 + $width < $quad_x0} {
+    lappend routing_only [list [expr {$spine_x0 + $width}] [$core yMin] $quad_x0 [$core yMax]]
   }
 }
 cut_rows_at $block $routing_only

@@ -50,9 +50,9 @@ section 7.3 of the specification. What the head has shown so far:
 | Lane insertion delay (view) | 1.06 ns | 1.51 ns | `lane_recovery1` |
 | Top die | 7.98 mm2 | 7.09 mm2 (goal 7.1) | `top_recovery1` |
 | Top utilization | 29.6% | 50.2% (placement) | `top_recovery2` |
-| Top global route | 0 overflow | 172 overflows in the router's final report, not yet routed | `top_recovery2` |
-| Top setup, hold after the tree | +0.182, +0.051 ns (sign-off) | +0.23, +0.07 ns (placement parasitics) | `top_recovery2` |
-| Top placed wire length | n/a | 3.68 m | `top_recovery2` |
+| Top global route | 0 overflow | 121 overflows in the router's final report, not yet routed | `top_recovery3` |
+| Top setup, hold after the tree | +0.182, +0.051 ns (sign-off) | +0.17, +0.07 ns (placement parasitics) | `top_recovery3` |
+| Top placed wire length | n/a | 3.72 m | `top_recovery3` |
 
 Release 1.0's RTL was frozen at commit `d98f97b`, which registers each
 lane's `lane_idle` in the scheduler, the one change that the top's first
@@ -122,8 +122,8 @@ on its results alone.
 Release 1.1, the area recovery, is not made yet. Its RTL, floorplan and
 clock scripts are on the head, and the lane has been built to GDS and run
 through sign-off with them (run `lane_recovery1`). The top has reached
-global route at the goal's outline (runs `top_recovery1` and
-`top_recovery2`). Still to come:
+global route at the goal's outline (runs `top_recovery1` to
+`top_recovery3`). Still to come:
 a top build with no overflow, detailed routing and the repair rounds at
 that outline, both sign-off runs with the figures written again into
 `runs/signoff.csv`, flat timing, scan shift and the hand-off views, all from
