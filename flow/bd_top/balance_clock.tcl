@@ -51,20 +51,12 @@ foreach name {u_lane0 u_lane1 u_lane2 u_lane3} {
 # of its own from a buffer beside its domain's clock gate, and is aligned
 # as a group of its own (align_clock.tcl).
 
+# The Liberty fanout limit of 8 holds here too: the gates of a domain are
+# taken in order of height and split into runs of at most
+# CLOCK_GATE_FEED_FANOUT, and each run gets a feed buffer of its own beside
+# the domain's clock gate (one feed for 21 clk_acc gates broke the limit
+# on global-route parasitics in run top_recovery4).
 set feed_master [[ord::get_db] findMaster $::env(CLOCK_GATE_FEED_BUFFER)]
-set feeds [dict create]
-foreach clock {clk_acc clk_fe} gate {u_clk_rst.u_acc_gate.u_cell u_clk_rst.u_fe_gate.u_cell} {
-  set root [$block findInst $gate]
-  lassign [$root getLocation] gate_x gate_y
-  set feed     [odb::dbInst_create $block $feed_master clock_gate_feed_$clock]
-  set feed_net [odb::dbNet_create $block clock_gate_feed_${clock}_net]
-  $feed_net setSigType CLOCK
-  [$feed findITerm A] connect [[$root findITerm GCLK] getNet]
-  [$feed findITerm X] connect $feed_net
-  $feed setLocation $gate_x [expr {$gate_y + [[$root getMaster] getHeight]}]
-  $feed setPlacementStatus PLACED
-  dict set feeds $clock [list $feed_net [microns $gate_x] [microns $gate_y]]
-}
 
 # The cell that drives a clock pin's tree, through buffers and inverters
 proc tree_root {iterm} {
@@ -94,25 +86,48 @@ proc tree_root {iterm} {
 }
 
 set roots [dict create u_clk_rst.u_acc_gate.u_cell clk_acc u_clk_rst.u_fe_gate.u_cell clk_fe]
-set gate_count 0
+set gates [dict create clk_acc {} clk_fe {}]
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [string match u_clk_rst.* [$inst getName]]} {
     continue
   }
-  set pin  [$inst findITerm CLK]
-  set root [tree_root $pin]
+  set root [tree_root [$inst findITerm CLK]]
   if {![dict exists $roots $root]} {
     continue
   }
-  set clock [dict get $roots $root]
-  lassign [dict get $feeds $clock] feed_net feed_x feed_y
   lassign [$inst getLocation] x y
-  set points [path_points $feed_x $feed_y [microns $x] [microns $y] y $::env(CLOCK_TRUNK_STEP)]
-  set tag    clock_gate_branch_$gate_count
-  set count  [build_chain $tag $feed_net [list $pin] $points $trunk_master ""]
-  utl::info FLW 158 "Branch to [$inst getName] ($clock): $count buffers."
-  incr gate_count
+  dict lappend gates [dict get $roots $root] [list $y $x $inst]
 }
+
+set gate_count 0
+set feed_count 0
+foreach clock {clk_acc clk_fe} gate {u_clk_rst.u_acc_gate.u_cell u_clk_rst.u_fe_gate.u_cell} {
+  set root [$block findInst $gate]
+  lassign [$root getLocation] gate_x gate_y
+  set height [[$root getMaster] getHeight]
+  set sorted [lsort -integer -index 0 [dict get $gates $clock]]
+  set fanout $::env(CLOCK_GATE_FEED_FANOUT)
+  for {set first 0} {$first < [llength $sorted]} {incr first $fanout} {
+    set run      [expr {$first / $fanout}]
+    set feed     [odb::dbInst_create $block $feed_master clock_gate_feed_${clock}_$run]
+    set feed_net [odb::dbNet_create $block clock_gate_feed_${clock}_${run}_net]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect [[$root findITerm GCLK] getNet]
+    [$feed findITerm X] connect $feed_net
+    $feed setLocation $gate_x [expr {$gate_y + ($run + 1) * $height}]
+    $feed setPlacementStatus PLACED
+    incr feed_count
+    foreach entry [lrange $sorted $first [expr {$first + $fanout - 1}]] {
+      lassign $entry y x inst
+      set points [path_points [microns $gate_x] [microns $gate_y] [microns $x] [microns $y] y $::env(CLOCK_TRUNK_STEP)]
+      set tag    clock_gate_branch_$gate_count
+      set count  [build_chain $tag $feed_net [list [$inst findITerm CLK]] $points $trunk_master ""]
+      utl::info FLW 158 "Branch to [$inst getName] ($clock, feed $run): $count buffers."
+      incr gate_count
+    }
+  }
+}
+utl::info FLW 159 "$gate_count register group gates fed by $feed_count feed buffers."
 
 # Arrivals are read with test_mode at 0, so tclk does not mix in.
 set_case_analysis 0 [get_ports test_mode]

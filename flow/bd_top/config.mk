@@ -136,6 +136,7 @@ export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -no_ins
                               -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
 export CLOCK_BALANCE_TCL       = $(TOP_DIR)/balance_clock.tcl
 export CLOCK_GATE_FEED_BUFFER  = sg13g2_buf_16
+export CLOCK_GATE_FEED_FANOUT  = 8
 export CLOCK_ALIGN_TCL         = $(TOP_DIR)/align_clock.tcl
 export CLOCK_BALANCE_BUFFER    = sg13g2_buf_4
 export CLOCK_BALANCE_LIMIT     = 40
@@ -165,6 +166,13 @@ export ANTENNA_PORT_DIODES  = 1
 export BANK_BLOCKAGES_TCL   = $(TOP_DIR)/bank_blockages.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
+
+# Metal2 and Metal3 are derated less than at the lane. Most of the top's
+# core carries no rows, hence no pin access and no follow-pin vias, and the
+# overflow that is left lies where the bank channels meet the spine: at
+# 0.65 and 0.50 global route had 524 overflows after 10 iterations and 135
+# after 20, at 0.55 and 0.40 it had 45 and 9 (run top_recovery4).
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.55 Metal3 0.40 Metal4 0.15 Metal5 0.15
 
 # Slew, capacitance and setup are repaired on the global routes, and the
 # antenna diodes placed, by post_global_route.tcl instead of the flow's own

@@ -36,6 +36,20 @@ global_route -end_incremental
 # ============================================================================
 repair_antennas -iterations $::env(GRT_ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 check_placement -verbose
+
+# ============================================================================
+# Slew and capacitance after the antenna routes
+# ============================================================================
+# The setup and antenna repairs route their nets again, and some came back
+# on detours of several millimetres: after them a clock gate's enable drove
+# 1.17 pF at 17.6 ns of slew, where the slew and capacitance repair before
+# them had left no pin over a limit (run top_recovery4).
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement {*}$placement_args
+global_route -end_incremental
+check_placement -verbose
 check_antennas
 
 estimate_parasitics -global_routing

@@ -9,6 +9,10 @@
 
 source $::env(FLOW_COMMON)/pre_global_route.tcl
 
+# The layer adjustments as GRT_LAYER_ADJUSTMENTS sets them now, not as the
+# floorplan stored them
+source $::env(FASTROUTE_TCL)
+
 # ============================================================================
 # Clock net rules
 # ============================================================================

@@ -41,6 +41,7 @@ export DONT_USE_CELLS += sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
 # ============================================================================
 export MAKE_TRACKS       = $(FLOW_COMMON)/make_tracks.tcl
 export FASTROUTE_TCL     = $(FLOW_COMMON)/fastroute.tcl
+export GRT_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export IO_PLACER_V       = Metal4
