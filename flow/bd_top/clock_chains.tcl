@@ -88,6 +88,10 @@ proc median_arrival {pins offset} {
 # group's median arrival is within the tolerance of the target or one more
 # buffer would overshoot it by more than it gains.
 proc delay_group {tag pins offset target loads {prefix clock_delay}} {
+  # Names keep letters, digits and underscores only. Nets named after a
+  # gate's cell took the STA's escaped brackets into the database, and
+  # sign-off's parasitics did not match them (70 nets, run top_recovery4).
+  set tag [regsub -all {[^A-Za-z0-9_]} $tag _]
   set arrival [median_arrival $pins $offset]
   set step    0.0
   set count   0
