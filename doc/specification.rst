@@ -449,7 +449,11 @@ carries wires alone, so that the bank channels' nets turn into the spine
 clear of cells. With the band beside the lane quad instead, the global
 router left 172 overflows, 124 of them at one channel's exit, against 121
 with the band beside the banks (runs ``top_recovery2`` and
-``top_recovery3``). Each feed strip has four rows along the
+``top_recovery3``). Global routing derates Metal2 and Metal3 at the top
+by 0.55 and 0.40 instead of the lane's 0.65 and 0.50, since most of the
+top's core has no rows and hence no pin access or follow-pin vias there;
+the router's final report then showed no overflow (run ``top_recovery4``).
+Each feed strip has four rows along the
 lanes' port edge for the lane port registers and their antenna diodes,
 and the rest of the strip carries the lane buses. The strips above and
 below the bank column and the bank tie rows keep their rows. The

@@ -44,15 +44,16 @@ section 7.3 of the specification. What the head has shown so far:
 | Item | Release 1.0 | Head | Run |
 |---|---|---|---|
 | Lane die | 1037.76 x 953.82 um | 979.20 x 953.82 um | `lane_recovery1` |
-| Lane sign-off | `SIGNOFF PASS` | 29 checks pass; record fails on moved figures | `lane_recovery1` |
+| Lane sign-off | `SIGNOFF PASS` | 29 checks pass; record fails on moved figures (the same figures again in `top_recovery4`) | `lane_recovery1` |
 | Lane power | 48.9 mW | 36.1 mW | `lane_recovery1` |
 | Lane setup, hold | +0.215, +0.031 ns | +0.292, +0.093 ns | `lane_recovery1` |
 | Lane insertion delay (view) | 1.06 ns | 1.51 ns | `lane_recovery1` |
 | Top die | 7.98 mm2 | 7.09 mm2 (goal 7.1) | `top_recovery1` |
 | Top utilization | 29.6% | 50.2% (placement) | `top_recovery2` |
-| Top global route | 0 overflow | 121 overflows in the router's final report, not yet routed | `top_recovery3` |
-| Top setup, hold after the tree | +0.182, +0.051 ns (sign-off) | +0.17, +0.07 ns (placement parasitics) | `top_recovery3` |
-| Top placed wire length | n/a | 3.72 m | `top_recovery3` |
+| Top global route | 0 overflow, 5.89 m of wire | 0 overflow, 5.77 m of wire (Metal2 and Metal3 derated less) | `top_recovery4` |
+| Top setup, hold after the tree | +0.182, +0.051 ns (sign-off) | +0.17, +0.07 ns (placement parasitics) | `top_recovery4` |
+| Top setup after global route and repair | n/a | +0.20 ns (global-route parasitics) | `top_recovery4` |
+| Top detailed route | 0 violations | 0 violations, antennas clean (first build, before the repair rounds) | `top_recovery4` |
 
 Release 1.0's RTL was frozen at commit `d98f97b`, which registers each
 lane's `lane_idle` in the scheduler, the one change that the top's first
@@ -121,13 +122,14 @@ on its results alone.
 
 Release 1.1, the area recovery, is not made yet. Its RTL, floorplan and
 clock scripts are on the head, and the lane has been built to GDS and run
-through sign-off with them (run `lane_recovery1`). The top has reached
-global route at the goal's outline (runs `top_recovery1` to
-`top_recovery3`). Still to come:
-a top build with no overflow, detailed routing and the repair rounds at
-that outline, both sign-off runs with the figures written again into
-`runs/signoff.csv`, flat timing, scan shift and the hand-off views, all from
-one clean `make signoff`.
+through sign-off with them (run `lane_recovery1`). The top has been
+globally routed at the goal's outline without overflow and detailed routed
+without violation (run `top_recovery4`); a trial of sign-off on that
+database before its repair rounds found the items that the rounds repair,
+and two faults of the flow, now fixed. Still to come: the repair rounds at
+that outline and their round table, both sign-off runs with the figures
+written again into `runs/signoff.csv`, flat timing, scan shift and the
+hand-off views, all from one clean `make signoff`.
 
 ## Layout of the repository
 
