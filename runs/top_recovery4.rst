@@ -150,9 +150,28 @@ and none after the seventh; 115 antenna diodes and then 1 more, each
 followed by a route that ended with no violation, and no antenna fault
 left.
 
+A session of the slow corner alone on the routed database and its
+extracted parasitics read setup at -1.72 ns, on the path of the global
+route's worst (+0.20 ns) into ``u_sched.slot_mask``: a ``sg13g2_nor3_1``
+there drove 154 fF of routed wire at 2.97 ns of slew and took 2.38 ns.
 The repair rounds (``make top-eco``, part of ``make top-final``) then
-started on build 2's routed database. When this record was written the
-first round was routing; the round table is to follow.
+started on that database. Three of the thirteen had run when this record
+was written, and the fourth was running. Their lines of the round table
+(``rounds.txt``; setup and hold as each round's corner reads them, on the
+parasitics before the round and extracted after it)::
+
+  Round  Kind   Corner  Inserted  Resized  Removed  Rerouted   Setup            Hold             Pins over  Nets in
+                                                              before   after   before   after    a limit    a margin
+  1      tree   slow           3        0       16        19  -1.724   -1.721  -0.274   -1.133        82        308
+  2      align  slow         245        0       16        45  -1.721   -1.823  -1.133   -0.207        82        310
+  3      fast   fast        1364        0       16      1306  +2.091   +2.093  -0.290   -0.088         0          5
+
+The tree and alignment rounds move the clock, so the slow corner's hold
+first falls and is then aligned back; the fast round's hold buffers took
+hold at the fast corner from -0.290 to -0.088 ns once routed. The slow
+rounds, which repair the 82 pins over a limit and the setup above, had not
+run. Which rounds change nothing at this outline is therefore not yet
+known, and the flow keeps all thirteen.
 
 .. image:: top_recovery4.png
 
@@ -161,5 +180,5 @@ guides that cross each 20 um square, from blue through green to red at
 the 99.5th percentile, over the banks and lanes in grey. It was drawn from
 the guides in ``5_1_grt.odb`` by a script outside the repository.
 
-Not run: the repair rounds to their end, sign-off on build 2, flat timing,
-scan shift and the hand-off views.
+Not run: rounds 4 to 13, sign-off on build 2, flat timing, scan shift and
+the hand-off views.

@@ -53,7 +53,8 @@ section 7.3 of the specification. What the head has shown so far:
 | Top global route | 0 overflow, 5.89 m of wire | 0 overflow, 5.77 m of wire (Metal2 and Metal3 derated less) | `top_recovery4` |
 | Top setup, hold after the tree | +0.182, +0.051 ns (sign-off) | +0.17, +0.07 ns (placement parasitics) | `top_recovery4` |
 | Top setup after global route and repair | n/a | +0.20 ns (global-route parasitics) | `top_recovery4` |
-| Top detailed route | 0 violations | 0 violations, antennas clean (first build, before the repair rounds) | `top_recovery4` |
+| Top detailed route | 0 violations | 0 violations, antennas clean, before the repair rounds | `top_recovery4` |
+| Top setup on routed wires before the rounds | n/a | -1.72 ns at the slow corner (scheduler); 3 of 13 rounds run, the slow ones not yet | `top_recovery4` |
 
 Release 1.0's RTL was frozen at commit `d98f97b`, which registers each
 lane's `lane_idle` in the scheduler, the one change that the top's first
