@@ -713,6 +713,21 @@ antenna diodes are placed. Hold is left alone there for the reason above.
 The flow's own repair at that stage is switched off because it repairs hold
 with both corners loaded.
 
+Every repair before detailed routing works on estimated wires, so the top's
+estimates use wire resistance and capacitance per layer fitted to the
+routed top's own extraction (``flow/bd_top/layer_rc.tcl``, written by
+``scripts/rc_fit.py``), each the larger of the fit and the platform's value.
+On the routed database of run ``top_recovery4`` the fit over 14,661 nets
+gave 0.192 fF/um on Metal5 against the platform's 0.086, and 0.192 against
+0.166 on Metal4; the spine's long nets run on those two layers, so that the
+repair on global routes read +0.20 ns of setup where the routed database
+read -1.72 ns, and a weak gate's net of 95 fF on global routes had 154 fF
+once routed. The same underestimate explains why repeaters sized for their
+estimate were found over their limits after routing, and why release 1.0's
+worst capacitance at sign-off came to 296 fF although the rounds before
+it repaired to a 20% margin on their own estimate of new wires. The lane
+keeps the platform's values: its sign-off passes with them.
+
 After detailed routing, the two clock steps of section 9 and then the
 repair rounds fast, slow, slow, fast and slow run on the routed database,
 followed by up to two further slow rounds while a pin stays over a slew or

@@ -18,7 +18,7 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 
 # Parasitics
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_COMMON)/layer_rc.tcl
 if { $stage >= 6 && [file exists $::env(RESULTS_DIR)/$stem.spef] } {
   source $::env(FLOW_COMMON)/corner_spef.tcl
   read_corner_spef $corner $::env(RESULTS_DIR)/$stem.spef

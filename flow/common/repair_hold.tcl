@@ -13,7 +13,7 @@ define_corners $corner
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $library
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_COMMON)/layer_rc.tcl
 
 set ::clock_tree_built 1
 source $::env(TIMING_SDC_FILE)
