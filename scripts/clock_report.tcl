@@ -50,12 +50,19 @@ set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
 foreach inst $srams {
   lappend sink_pins [$inst find_pin A_CLK]
 }
+# The kit's clock gates are not registers to the timer; their clock pins are
+# read too, for the crossings that end at a gate's enable.
+foreach inst [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
+  lappend sink_pins [$inst find_pin CLK]
+}
 if {[llength $srams] != 12} {
   lappend problems "[llength $srams] SRAMs found, expected 8 banks and 4 lanes"
 }
 
 set arrival {}
 set sink_of {}
+set gate_clock {}
+set gate_of {}
 set gates 0
 set unclocked {}
 foreach pin $sink_pins {
@@ -64,10 +71,7 @@ foreach pin $sink_pins {
     continue
   }
   set cell [[$pin instance] liberty_cell]
-  if {[string match sg13g2_*lgcp* [$cell name]]} {
-    incr gates
-    continue
-  }
+  set gate [string match sg13g2_*lgcp* [$cell name]]
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   set edge [active_edge $cell [$pin port_name]]
   if {[llength $clocks] != 1 || [llength $edge] != 1} {
@@ -77,6 +81,14 @@ foreach pin $sink_pins {
   set clock [lindex $clocks 0]
   set edge_time [sta::time_sta_ui [[get_clocks $clock] time $edge]]
   set time [expr {[get_property $pin arrival_max_$edge] - $edge_time}]
+  # A clock gate is no sink, but its enable can be a crossing's endpoint,
+  # captured at the gate's clock pin.
+  if {$gate} {
+    incr gates
+    dict set gate_clock $name [list $clock $time]
+    dict set gate_of [get_full_name [$pin instance]] $name
+    continue
+  }
   dict set arrival $name [list $clock $time]
   dict set sink_of [get_full_name [$pin instance]] $name
 }
@@ -159,12 +171,16 @@ foreach launch $related {
       set end_inst [get_full_name [$end_pin instance]]
       set kind [expr {[$end check_role] eq "recovery" ? "reset" : "data"}]
       dict incr endpoints $kind
-      if {![dict exists $sink_of $end_inst]} {
+      if {[dict exists $sink_of $end_inst]} {
+        set capture_pin [dict get $sink_of $end_inst]
+        set capture_time [lindex [dict get $arrival $capture_pin] 1]
+      } elseif {[dict exists $gate_of $end_inst]} {
+        set capture_pin [dict get $gate_of $end_inst]
+        set capture_time [lindex [dict get $gate_clock $capture_pin] 1]
+      } else {
         lappend problems "crossing endpoint [get_full_name $end_pin] has no clock sink"
         continue
       }
-      set capture_pin [dict get $sink_of $end_inst]
-      set capture_time [lindex [dict get $arrival $capture_pin] 1]
       foreach start [get_fanin -to $end_pin -startpoints_only -flat -trace_arcs enabled] {
         if {[$start is_top_level_port]} {
           continue
@@ -218,6 +234,62 @@ if {$pairs == 0} {
 }
 
 # ============================================================================
+# Trace
+# ============================================================================
+# The clock path of the earliest and the latest sink of each related clock,
+# stage by stage from the source port, as the timer's expanded launch clock
+# of a path from that sink: where a domain's skew arises.
+proc clock_path {pin_name} {
+  set pin [get_pins $pin_name]
+  sta::redirect_string_begin
+  report_checks -from $pin -path_delay max -format full_clock_expanded -digits 3 -fields {fanout cap slew}
+  set text [sta::redirect_string_end]
+  set keep {}
+  set on 0
+  foreach line [split $text \n] {
+    if {!$on && [regexp {clock \S+ \((rise|fall) edge\)} $line]} {
+      set on 1
+    }
+    if {$on} {
+      lappend keep $line
+      if {[string first "$pin_name " $line] >= 0} {
+        return $keep
+      }
+    }
+  }
+  lappend ::problems "no clock path traced to $pin_name"
+  return {}
+}
+
+set traces {}
+foreach clock $related {
+  set low_pin ""
+  set high_pin ""
+  dict for {name entry} $arrival {
+    lassign $entry sink_clock time
+    if {$sink_clock ne $clock} {
+      continue
+    }
+    if {$low_pin eq "" || $time < $low} {
+      set low $time
+      set low_pin $name
+    }
+    if {$high_pin eq "" || $time > $high} {
+      set high $time
+      set high_pin $name
+    }
+  }
+  if {$low_pin eq ""} {
+    continue
+  }
+  foreach {which pin_name time} [list earliest $low_pin $low latest $high_pin $high] {
+    lappend traces [format "%s, %s sink %s, %.3f ns" $clock $which $pin_name $time]
+    lappend traces {*}[clock_path $pin_name]
+    lappend traces ""
+  }
+}
+
+# ============================================================================
 # Report
 # ============================================================================
 set line [format "CLOCKS func %s insertion %.3f skew %.3f crossing %.3f sinks %d" \
@@ -229,7 +301,7 @@ puts $out "Clock arrivals of bd_top, flat, mode func, corner $corner"
 puts $out ""
 puts $out "Late arrival of the active edge at each sink, from the clock's source port."
 puts $out "Limits: insertion $insertion_limit ns ($related), skew $skew_limit ns, crossing $crossing_limit ns."
-puts $out "[dict size $arrival] sinks ([llength $srams] of them SRAMs), $gates clock gates left out, $pairs crossing register pairs."
+puts $out "[dict size $arrival] sinks ([llength $srams] of them SRAMs), $gates clock gates left out as sinks (a gate's enable counts as a crossing's capture at its clock pin), $pairs crossing register pairs."
 puts $out ""
 puts $out [format "%-8s %6s %8s %8s %8s" clock sinks min_ns max_ns skew_ns]
 puts $out [join $table \n]
@@ -240,6 +312,9 @@ puts $out ""
 puts $out [format "%-8s %-8s %-5s %6s %8s" launch capture kind ends diff_ns]
 puts $out [join $crossings \n]
 puts $out ""
+puts $out "Clock paths of the earliest and the latest sink of each related clock"
+puts $out ""
+puts $out [join $traces \n]
 foreach problem $problems {
   puts $out "Problem: $problem"
 }

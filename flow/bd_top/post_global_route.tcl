@@ -44,11 +44,32 @@ check_placement -verbose
 # on detours of several millimetres: after them a clock gate's enable drove
 # 1.17 pF at 17.6 ns of slew, where the slew and capacitance repair before
 # them had left no pin over a limit (run top_recovery4).
-estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-global_route -start_incremental
-detailed_placement {*}$placement_args
-global_route -end_incremental
+#
+# Each repair sizes its new repeaters for a straight wire, and their nets are
+# routed only after it: one pass left 8 pins over the slew limit and a lane
+# input at 3.0 ns of slew and -0.42 ns of setup once the repeaters' nets
+# had their global routes (run top_recovery5). The repair therefore runs
+# again on the new routes while a pin stays over a slew, capacitance or
+# fanout limit, at most GRT_REPAIR_PASSES times.
+proc pins_over_limits {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+}
+
+for {set pass 1} {$pass <= $::env(GRT_REPAIR_PASSES)} {incr pass} {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  global_route -start_incremental
+  detailed_placement {*}$placement_args
+  global_route -end_incremental
+
+  estimate_parasitics -global_routing
+  set over [pins_over_limits]
+  utl::info FLW 182 "Slew and capacitance repair $pass on global routes: $over pins over a limit after routing its nets."
+  if {$over == 0} {
+    break
+  }
+}
 check_placement -verbose
 check_antennas
 
