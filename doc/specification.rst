@@ -616,6 +616,30 @@ into subtrees of at most 400 sinks. After routing, one quarter of the
 ``clk_acc`` tree had come out 0.55 ns later than the other three, while each
 subtree of about 300 sinks stayed within 0.2 ns (run ``top_pass5``).
 
+``pclk`` is related to no other clock and is aligned within itself. The
+APB's 59 register group gates (the pending configuration copies) are fed,
+like the gates of ``clk_acc`` and ``clk_fe``, by branches of their own
+from feed buffers of at most eight branches each, which hang on one buffer
+beside the ``pclk`` root mux. The registers on each leaf net of the
+``pclk`` tree and each gate's group are then delayed to the latest of
+them. Hung on leaves of the ``pclk`` tree by the tree builder, the gates
+had put their registers 1.4 ns after the other APB registers, flat at the
+slow corner (run ``top_recovery5``), against the domain skew limit of
+0.7 ns.
+
+The alignment plans its delay buffers on estimated wires, before they are
+legalized and routed, so a third step takes buffers out where that went
+wrong. The alignment keeps its target in the database; once its buffers
+are routed and extracted, every group later than the target by more than
+the tolerance loses the delay buffers that take the most delay (each read
+from its input to the next stage's input on the extracted wires) until the
+excess is covered, and nothing is added. At the goal's outline one
+register group's chain of eleven ``sg13g2_buf_4`` was legalized into two
+row bands 110 um apart beside the crowded spine, its nets between
+neighbours 145 um apart were routed at 390 to 826 um, and the group
+arrived 1.4 ns after the target (5.90 against 4.51 ns, flat at the slow
+corner on the flow's extraction, run ``top_recovery5``).
+
 The insertion delay is measured below against the limit of 5.1 ns, flat on
 the routed top at the slow corner with the late derating, along the path to
 the latest sink of ``u_lane3`` (run ``top_pass6``). The ``clk_acc`` tree
@@ -728,7 +752,7 @@ worst capacitance at sign-off came to 296 fF although the rounds before
 it repaired to a 20% margin on their own estimate of new wires. The lane
 keeps the platform's values: its sign-off passes with them.
 
-After detailed routing, the two clock steps of section 9 and then the
+After detailed routing, the three clock steps of section 9 and then the
 repair rounds fast, slow, slow, fast and slow run on the routed database,
 followed by up to two further slow rounds while a pin stays over a slew or
 capacitance limit, and by the SRAM output round below. Each round reads the routed wires' parasitics from a

@@ -180,5 +180,16 @@ guides that cross each 20 um square, from blue through green to red at
 the 99.5th percentile, over the banks and lanes in grey. It was drawn from
 the guides in ``5_1_grt.odb`` by a script outside the repository.
 
-Not run: rounds 4 to 13, sign-off on build 2, flat timing, scan shift and
+The rounds were then taken up again on the same database with 10
+threads (``make top-eco``, which reused rounds 1 to 3 by their keys), and
+round 4 ran to its end::
+
+  4      slow   slow         282       26       16       187  -1.731   -0.192  +0.080   -0.278        19         58
+
+It took setup at the slow corner from -1.73 to -0.19 ns, left 19 pins
+over a limit, and lost hold at the slow corner. Round 5 was stopped in
+its repair once the cause of the routed setup was found in the wire
+estimates (run ``top_recovery5``), and build 2 went no further.
+
+Not run: rounds 5 to 13, sign-off on build 2, flat timing, scan shift and
 the hand-off views.

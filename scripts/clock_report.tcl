@@ -170,17 +170,23 @@ foreach launch $related {
       set end_pin [get_property $end endpoint]
       set end_inst [get_full_name [$end_pin instance]]
       set kind [expr {[$end check_role] eq "recovery" ? "reset" : "data"}]
-      dict incr endpoints $kind
       if {[dict exists $sink_of $end_inst]} {
         set capture_pin [dict get $sink_of $end_inst]
         set capture_time [lindex [dict get $arrival $capture_pin] 1]
       } elseif {[dict exists $gate_of $end_inst]} {
+        # A register group's clock gate sits at the root of its group, ahead
+        # of the group's own subtree, so its clock pin is early by that
+        # subtree by construction. Its enable is listed, and timed by the
+        # slack checks, but it is no crossing register and is not judged
+        # against the crossing limit.
+        set kind gate
         set capture_pin [dict get $gate_of $end_inst]
         set capture_time [lindex [dict get $gate_clock $capture_pin] 1]
       } else {
         lappend problems "crossing endpoint [get_full_name $end_pin] has no clock sink"
         continue
       }
+      dict incr endpoints $kind
       foreach start [get_fanin -to $end_pin -startpoints_only -flat -trace_arcs enabled] {
         if {[$start is_top_level_port]} {
           continue
@@ -218,11 +224,15 @@ foreach launch $related {
       lassign $pair late early
       foreach extreme [expr {$late eq $early ? [list $late] : [list $late $early]}] {
         lassign $extreme difference launch_pin capture_pin
-        set verdict [expr {abs($difference) > $crossing_limit ? "FAIL" : "PASS"}]
+        if {$kind eq "gate"} {
+          set verdict INFO
+        } else {
+          set verdict [expr {abs($difference) > $crossing_limit ? "FAIL" : "PASS"}]
+          set worst_crossing [expr {max($worst_crossing, abs($difference))}]
+        }
         if {$verdict eq "FAIL"} {
           lappend problems [format "%s to %s (%s) capture minus launch %.3f ns" $launch $capture $kind $difference]
         }
-        set worst_crossing [expr {max($worst_crossing, abs($difference))}]
         lappend crossings [format "%-8s %-8s %-5s %6d %8.3f  %s  %s -> %s" \
           $launch $capture $kind [dict get $endpoints $kind] $difference $verdict $launch_pin $capture_pin]
       }
@@ -236,7 +246,7 @@ if {$pairs == 0} {
 # ============================================================================
 # Trace
 # ============================================================================
-# The clock path of the earliest and the latest sink of each related clock,
+# The clock path of the earliest and the latest sink of each judged clock,
 # stage by stage from the source port, as the timer's expanded launch clock
 # of a path from that sink: where a domain's skew arises.
 proc clock_path {pin_name} {
@@ -262,7 +272,7 @@ proc clock_path {pin_name} {
 }
 
 set traces {}
-foreach clock $related {
+foreach clock $judged {
   set low_pin ""
   set high_pin ""
   dict for {name entry} $arrival {
@@ -307,12 +317,13 @@ puts $out [format "%-8s %6s %8s %8s %8s" clock sinks min_ns max_ns skew_ns]
 puts $out [join $table \n]
 puts $out ""
 puts $out "Capture minus launch arrival, largest and smallest over the register pairs"
-puts $out "of each crossing (reset: recovery paths from the reset synchronizer)."
+puts $out "of each crossing (reset: recovery paths from the reset synchronizer; gate: enables"
+puts $out "of register group clock gates, captured at the gate's clock pin, listed and not judged)."
 puts $out ""
 puts $out [format "%-8s %-8s %-5s %6s %8s" launch capture kind ends diff_ns]
 puts $out [join $crossings \n]
 puts $out ""
-puts $out "Clock paths of the earliest and the latest sink of each related clock"
+puts $out "Clock paths of the earliest and the latest sink of each clock"
 puts $out ""
 puts $out [join $traces \n]
 foreach problem $problems {

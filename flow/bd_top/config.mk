@@ -205,9 +205,12 @@ export POST_DETAIL_ROUTE_TCL        = $(TOP_DIR)/post_detail_route.tcl
 # ============================================================================
 # Repair on the routed database
 # ============================================================================
-# Two clock rounds come first: a root buffer and gate feeds at the clock
+# Three clock rounds come first: a root buffer and gate feeds at the clock
 # centre (tree), then the groups aligned again on the extracted wires
-# (align). Slew, capacitance, setup and hold are then repaired once more,
+# (align), then delay buffers taken out of the groups that the alignment's
+# routed buffers made late (trim): one register group arrived 1.4 ns after
+# the alignment's target once its chain was legalized and routed (run
+# top_recovery5). Slew, capacitance, setup and hold are then repaired once more,
 # one round for each corner in turn (eco.tcl, make top-eco, part of make
 # top-final), into the variant eco. Further slow rounds take up the slews
 # of the nets that the round before routed again (10 pins over the limit
@@ -230,9 +233,10 @@ export POST_DETAIL_ROUTE_TCL        = $(TOP_DIR)/post_detail_route.tcl
 # reports) lists what each round changed. The last four rounds changed
 # nothing in make_signoff5; they stay until a build of this floorplan shows
 # what its rounds change.
-export ECO_ROUNDS              = tree align fast slow slow fast slow slow_if slow_if sram hold slow hold
+export ECO_ROUNDS              = tree align trim fast slow slow fast slow slow_if slow_if sram hold slow hold
 export ECO_TREE_TCL            = $(TOP_DIR)/eco_clock_tree.tcl
 export ECO_ALIGN_TCL           = $(TOP_DIR)/eco_clock_align.tcl
+export ECO_TRIM_TCL            = $(TOP_DIR)/eco_clock_trim.tcl
 export ECO_SRAM_TCL            = $(TOP_DIR)/eco_sram_outputs.tcl
 export ECO_CLOCK_CORNER        = slow
 export ECO_ROUTE_END_ITERATION = 10

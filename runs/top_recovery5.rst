@@ -1,0 +1,143 @@
+.. ===========================================================================
+.. top_recovery5.rst  The top's wire estimates fitted to its extraction
+.. ===========================================================================
+
+==========================================
+Run top_recovery5
+==========================================
+
+Run ``top_recovery4`` left the routed top at -1.72 ns of setup at the slow
+corner where the repair on global routes had read +0.20 ns. This run found
+the cause in the wire estimates, fitted them to the top's own extraction,
+and built the top twice from its synthesis with them: build rc on the
+sources of commit ``c349d40`` without the repair loop on global routes,
+and build rc2 with it (commit ``29e219f``). The lane's views are those of
+``top_recovery4`` (its flow is unchanged).
+
+Cause
+=====
+
+The estimate of every repair before detailed routing takes the wire's
+resistance and capacitance per micron of each layer from the platform's
+``setRC.tcl``. On build 2's routed database (``6_final.def`` and the
+flow's extraction ``6_final.spef``, typical corner, unscaled), the net
+that the global routes had estimated at 95 fF had 154 fF; over nets with
+more than 40 fF the median ratio of extracted to estimated capacitance was
+1.16, and the worst doubled (267 to 527 fF). The nets that doubled run
+mostly on Metal5 (for example 1,073 of 1,081 um).
+
+``scripts/rc_fit.py`` fits each layer's capacitance and resistance per
+micron by least squares over the 14,661 nets with more than 20 um of
+routed wire, from their routed length on each layer and their extracted
+totals:
+
+=======  =========  =========  ==========  ==========
+Layer    Routed mm  Fit C      Platform C  Fit R
+                    fF/um      fF/um       ohm/um
+=======  =========  =========  ==========  ==========
+Metal2         577  0.155      0.169       1.28
+Metal3       1,092  0.185      0.183       0.99
+Metal4       1,071  0.192      0.166       1.00
+Metal5         820  0.192      0.086       0.68
+=======  =========  =========  ==========  ==========
+
+The fit's median error per net is 9%. Signal nets had 0.187 fF/um on
+average against the platform's 0.173 for unrouted wire, and clock nets
+0.180 against 0.145. ``flow/bd_top/layer_rc.tcl``, which the script
+writes, takes the larger of the fit and the platform's value for each
+layer and for the unrouted wire of each kind, and keeps the platform's
+resistance for the unrouted wire and its via values. The flow's stages
+read it through ``LAYER_PARASITICS_FILE``, and the hold and repair
+sessions through ``flow/common/layer_rc.tcl``. The same underestimate on
+Metal5 accounts for the repeaters that release 1.0 found over their
+limits once routed, and for its worst capacitance of 296 fF at sign-off
+after rounds that had repaired to a 20% margin of their own estimate.
+
+Build rc
+========
+
+``make top-final FLOW_VARIANT=rc`` with 8 threads, from build 2's
+synthesis.
+
+- Placement: the repair before the tree inserted 928 buffers (841 with
+  the platform's values).
+- Tree and hold sessions: the alignment target rose from 4.770 to
+  5.074 ns with the clock wire's higher capacitance; after the sessions
+  setup +0.06 ns at the slow corner and hold +0.04 and +0.08 ns at the
+  fast and slow corners, on placement parasitics.
+- Global route (35 minutes): 0 overflows in the final report, 5.97 m of
+  wire (Metal2 49.5%, Metal3 52.7%, Metal4 41.7%, Metal5 25.7% of the
+  resources). After the repairs on the global routes, a session of the
+  slow corner alone read setup at -0.42 ns, on ``acc_phase`` from the
+  clock block to ``u_lane3``: a repeater that the last slew repair had
+  added drove 0.75 pF to the four lanes, and the lane pin saw 3.0 ns of
+  slew once its net had a global route. 8 pins were over the slew limit
+  and one over the capacitance limit.
+- Detailed route (52 minutes): 22,093 violations after the first pass and
+  none after the eighth, 132 antenna diodes, 4.93 m of wire, no violation
+  or antenna fault left.
+- Routed database at the slow corner before the rounds (round 1's own
+  reading): setup -0.23 ns against -1.72 ns in build 2, which the global
+  routes' -0.42 ns now bounds; 10 pins over a limit after round 1 against
+  82 in build 2, and 147 nets inside the rounds' margins against 308.
+
+Build rc2
+=========
+
+Build rc showed that one slew and capacitance repair after the antenna
+diodes leaves pins over a limit on the repeaters' own new routes. Commit
+``29e219f`` runs that repair again while a pin stays over a limit, at most
+three times (``GRT_REPAIR_PASSES``). Build rc2 started from build rc's
+tree and hold sessions, with 6 threads:
+
+- Global route (40 minutes): the same final report, 0 overflows and
+  5.97 m of wire. The repair's first pass left 9 pins over a limit on
+  the new routes, its second none; setup +0.03 ns after it.
+- Detailed route (52 minutes): no violation left.
+
+Clocks after the alignment round
+================================
+
+Rounds 1 (tree) and 2 (align) ran on build rc (8 threads, 25 and 20
+minutes); round 3 was stopped. Their lines of the round table::
+
+  Round  Kind   Corner  Inserted  Resized  Removed  Rerouted   Setup            Hold             Pins over  Nets in
+                                                              before   after   before   after    a limit    a margin
+  1      tree   slow           3        0       16        19  -0.228   -0.239  -0.899   -1.357        10        147
+  2      align  slow         256        0       16        43  -0.239   -0.778  -1.357   -1.155        10        148
+
+The flat clock report (``scripts/clock_report.tcl``, in ``sta`` with the
+four lanes) was read on round 2's database, with the flow's extraction
+scaled to the slow corner and the project's SDC for mode ``func``, not
+sign-off's parasitics or the hand-off constraints:
+
+========  =====  ========  ========  ========
+Clock     Sinks  Min ns    Max ns    Skew ns
+========  =====  ========  ========  ========
+clk_vit   14112  4.292     4.720     0.428
+clk_acc    4911  4.376     5.896     1.520
+clk_fe      166  4.395     4.615     0.220
+pclk        706  3.889     5.305     1.417
+========  =====  ========  ========  ========
+
+The report's new trace of each clock's earliest and latest sink showed
+both causes:
+
+- ``clk_acc``: the latest sink is behind the scheduler's record gate
+  (``u_sched.u_record_gate``), whose eleven ``sg13g2_buf_4`` delay
+  buffers (two from the tree, nine from the alignment round) took 2.8 ns
+  where the alignment had planned about 1.4. The legalizer had put the
+  chain in two row bands 110 um apart (y 805 and 915 um beside the gate at
+  869 um), and the routes between neighbours 145 um apart were 390 to
+  826 um long, so that five buffers each drove 0.09 to 0.19 pF at
+  0.34 ns. The alignment reads its new buffers' wires as estimates at
+  their unlegalized places.
+- ``pclk``: the pending configuration copies are behind 59 gates that the
+  tree builder hung on leaves of the ``pclk`` tree. One leaf buffer drove
+  0.65 pF to its gates, a gate took 1.1 ns, and the registers behind it
+  arrived 1.4 ns after the other APB registers.
+
+Two crossings read over 0.8 ns with the report counting gate enables:
+``clk_fe`` into the ingress stage gate (-1.09 ns, the gate clocked at the
+root of its group) and ``clk_fe`` into the scheduler's record group
+(+1.47 ns, the late group above).

@@ -54,7 +54,10 @@ section 7.3 of the specification. What the head has shown so far:
 | Top setup, hold after the tree | +0.182, +0.051 ns (sign-off) | +0.17, +0.07 ns (placement parasitics) | `top_recovery4` |
 | Top setup after global route and repair | n/a | +0.20 ns (global-route parasitics) | `top_recovery4` |
 | Top detailed route | 0 violations | 0 violations, antennas clean, before the repair rounds | `top_recovery4` |
-| Top setup on routed wires before the rounds | n/a | -1.72 ns at the slow corner (scheduler); 3 of 13 rounds run, the slow ones not yet | `top_recovery4` |
+| Top setup on routed wires before the rounds | n/a | -1.72 ns at the slow corner (scheduler) with the platform's wire RC; first slow round -0.19 ns | `top_recovery4` |
+| Top wire estimates | platform's per-layer RC | fitted to the top's extraction: Metal5 0.192 fF/um against the platform's 0.086 | `top_recovery5` |
+| Top global route with fitted RC | n/a | 0 overflow, 5.97 m; setup +0.03 ns after the repair loop on global routes | `top_recovery5` |
+| Top setup on routed wires before the rounds, fitted RC | n/a | -0.23 ns at the slow corner; 10 pins over a limit after the first round (82 before) | `top_recovery5` |
 
 Release 1.0's RTL was frozen at commit `d98f97b`, which registers each
 lane's `lane_idle` in the scheduler, the one change that the top's first
