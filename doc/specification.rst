@@ -616,16 +616,14 @@ into subtrees of at most 400 sinks. After routing, one quarter of the
 ``clk_acc`` tree had come out 0.55 ns later than the other three, while each
 subtree of about 300 sinks stayed within 0.2 ns (run ``top_pass5``).
 
-``pclk`` is related to no other clock and is aligned within itself. The
-APB's 59 register group gates (the pending configuration copies) are fed,
-like the gates of ``clk_acc`` and ``clk_fe``, by branches of their own
-from feed buffers of at most eight branches each, which hang on one buffer
-beside the ``pclk`` root mux. The registers on each leaf net of the
-``pclk`` tree and each gate's group are then delayed to the latest of
-them. Hung on leaves of the ``pclk`` tree by the tree builder, the gates
-had put their registers 1.4 ns after the other APB registers, flat at the
-slow corner (run ``top_recovery5``), against the domain skew limit of
-0.7 ns.
+The APB's 59 register group gates (the pending configuration copies) are
+left where the tree builder hangs them, on leaves of the ``pclk`` tree,
+and the registers behind them arrive up to 1.4 ns after the other APB
+registers, flat at the slow corner (run ``top_recovery5``), against the
+domain skew limit of 0.7 ns. This is open. Feeding them from the root as
+the gates of ``clk_acc`` and ``clk_fe`` are fed, by 59 branches from the
+clock centre or by eight feeds amid the gates, left 11 and 26 global-route
+overflows at the goal's outline (same run).
 
 The alignment plans its delay buffers on estimated wires, before they are
 legalized and routed, so a third step takes buffers out where that went

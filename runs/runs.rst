@@ -63,4 +63,7 @@ Run                      Level    Stage reached  WNS     TNS     Hold    Overflo
 ``top_recovery4`` (a)    bd_top   global route   +0.17   0.00    +0.07   121       n/a     n/a      flow
 ``top_recovery4`` (b)    bd_top   GDS            -4.797  -88.61  -0.252  0         0       816,400  sign-off
 ``top_recovery4`` (2)    bd_top   detail route   +0.20   0.00    n/a     0         n/a     n/a      flow
+``top_recovery5`` (rc)   bd_top   detail route   -0.42   n/a     +0.08   0         n/a     n/a      flow
+``top_recovery5`` (rc2)  bd_top   global route   +0.03   0.00    +0.08   0         n/a     n/a      flow
+``top_recovery5`` (pc2)  bd_top   global route   n/a     n/a     +0.08   26        n/a     n/a      flow
 =======================  =======  =============  ======  ======  ======  ========  ======  =======  ========

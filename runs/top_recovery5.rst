@@ -141,3 +141,75 @@ Two crossings read over 0.8 ns with the report counting gate enables:
 ``clk_fe`` into the ingress stage gate (-1.09 ns, the gate clocked at the
 root of its group) and ``clk_fe`` into the scheduler's record group
 (+1.47 ns, the late group above).
+
+Trim round
+==========
+
+Commit ``b1ecd4b`` adds the trim round (``eco_clock_trim.tcl``) after
+the alignment round. Its first version ran as round 3 of build rc
+(``make top-eco FLOW_VARIANT=rc ECO_ROUNDS="tree align trim"``, rounds 1
+and 2 run again with the new alignment script)::
+
+  3      trim   slow           0        0       16        40  -0.778   -0.778  -1.155   -0.403        10        148
+
+It took 37 buffers out of 25 register groups, 4 of them (1.44 ns by
+their own delays) out of the scheduler's record group, which was 1.36 ns
+late. It found no chain in the ``clk_acc`` subtrees, whose tag names the
+alignment's top buffer, and it allowed up to the tolerance beyond a
+group's excess: the record group then arrived 0.34 ns early, since each
+route that replaces two is shorter. The version committed walks a chain
+below a subtree's top as well and removes no more than the excess. Run by
+hand as one more round on round 3's database (``eco.tcl`` with
+``ECO_ROUND=trim``, 8 threads), it took 7 buffers out of four subtrees
+that were 0.17 to 0.35 ns late and out of the ``pclk`` root chain, and
+setup at the slow corner went from -0.778 to -0.607 ns and hold from
+-0.403 to -0.127 ns.
+
+Flat clock report on each database, as above:
+
+=============================  ============  ============  ============
+``clk_acc``                    After align   After trim    After trim 2
+=============================  ============  ============  ============
+Earliest sink ns               4.376         4.167         4.162
+Latest sink ns                 5.896         4.944         4.925
+Skew ns (limit 0.7)            1.520         0.777         0.763
+=============================  ============  ============  ============
+
+The skew left is the record group's early arrival from the first
+version's rule and the spread inside the subtrees. ``pclk`` stayed at
+1.42 ns: on build rc its gates hang on pclk leaves. The report now lists
+crossings into a gate's enable as kind ``gate``, not judged against the
+crossing limit (the gate sits ahead of its group's own subtree): -0.88 ns
+from ``clk_fe`` into the ingress stage gate and -1.18 ns into the record
+gate on the last database, whose register crossings read at most 0.45 ns.
+
+pclk gates at the root (builds pc and pc2)
+==========================================
+
+Build pc ran the tree with the APB's 59 gates fed like those of
+``clk_acc`` and ``clk_fe``: eight feed buffers beside the pclk root mux
+behind one head buffer, and a branch of trunk buffers from there to each
+gate. After the tree the pclk groups arrived between 1.63 and 2.36 ns on
+placement parasitics, and their alignment added 123 delay buffers; setup
++0.06 ns and hold +0.08 ns after the hold sessions, as build rc. Global
+route then ended with 11 overflows (``GRT-0116``; Metal2 6, Metal4 4,
+Metal5 1) and 6.28 m of wire against 5.97 m: 59 branches from the clock
+centre to the APB's gates. Build pc2 places each pclk feed amid its eight
+gates, reached by one chain from the root, so that only eight trunks leave
+the centre.
+
+Build pc2 (8 threads, from build rc's placement) gave the pclk groups
+1.63 to 2.45 ns after the tree and 122 delay buffers, and global route
+ended with 26 overflows (Metal3 12, Metal4 8, Metal2 3, Metal5 3) and
+6.19 m of wire. Neither way routes at this outline, and the flow keeps
+the APB's gates where the tree builder puts them (``balance_clock.tcl``
+as in commit ``29e219f``); the pclk skew of 1.42 ns stays open.
+
+Not run
+=======
+
+The repair rounds after the trim round on any of these builds, sign-off,
+flat timing with the hand-off constraints, scan shift and the hand-off
+views. The top flow as committed (fitted RC, repair loop on global routes,
+trim round) has run as a whole only up to global route (build rc2) and,
+for its clock rounds, on build rc.

@@ -85,9 +85,8 @@ proc tree_root {iterm} {
   return ""
 }
 
-set roots [dict create u_clk_rst.u_acc_gate.u_cell clk_acc u_clk_rst.u_fe_gate.u_cell clk_fe \
-             u_clk_rst.u_pclk_mux.u_cell pclk]
-set gates [dict create clk_acc {} clk_fe {} pclk {}]
+set roots [dict create u_clk_rst.u_acc_gate.u_cell clk_acc u_clk_rst.u_fe_gate.u_cell clk_fe]
+set gates [dict create clk_acc {} clk_fe {}]
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [string match u_clk_rst.* [$inst getName]]} {
     continue
@@ -102,35 +101,18 @@ foreach inst [$block getInsts] {
 
 set gate_count 0
 set feed_count 0
-# The APB's gates, on pclk, are fed from the output of the pclk root mux
-# in the same way: on leaves of the pclk tree, the pending configuration
-# copies behind them arrived 1.4 ns after the other APB registers (run
-# top_recovery5).
-foreach clock {clk_acc clk_fe pclk} gate {u_clk_rst.u_acc_gate.u_cell u_clk_rst.u_fe_gate.u_cell u_clk_rst.u_pclk_mux.u_cell} {
+foreach clock {clk_acc clk_fe} gate {u_clk_rst.u_acc_gate.u_cell u_clk_rst.u_fe_gate.u_cell} {
   set root [$block findInst $gate]
   lassign [$root getLocation] gate_x gate_y
   set height [[$root getMaster] getHeight]
   set sorted [lsort -integer -index 0 [dict get $gates $clock]]
   set fanout $::env(CLOCK_GATE_FEED_FANOUT)
-  set source_net [[$root getFirstOutput] getNet]
-  # The pclk mux is a weak cell and has 59 gates behind it, so its feeds
-  # hang on one buffer of their own beside it, within the fanout limit.
-  if {$clock eq "pclk" && [llength $sorted] > 0} {
-    set head [odb::dbInst_create $block $feed_master clock_gate_root_pclk]
-    set head_net [odb::dbNet_create $block clock_gate_root_pclk_net]
-    $head_net setSigType CLOCK
-    [$head findITerm A] connect $source_net
-    [$head findITerm X] connect $head_net
-    $head setLocation $gate_x [expr {$gate_y - $height}]
-    $head setPlacementStatus PLACED
-    set source_net $head_net
-  }
   for {set first 0} {$first < [llength $sorted]} {incr first $fanout} {
     set run      [expr {$first / $fanout}]
     set feed     [odb::dbInst_create $block $feed_master clock_gate_feed_${clock}_$run]
     set feed_net [odb::dbNet_create $block clock_gate_feed_${clock}_${run}_net]
     $feed_net setSigType CLOCK
-    [$feed findITerm A] connect $source_net
+    [$feed findITerm A] connect [[$root findITerm GCLK] getNet]
     [$feed findITerm X] connect $feed_net
     $feed setLocation $gate_x [expr {$gate_y + ($run + 1) * $height}]
     $feed setPlacementStatus PLACED

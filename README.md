@@ -58,6 +58,8 @@ section 7.3 of the specification. What the head has shown so far:
 | Top wire estimates | platform's per-layer RC | fitted to the top's extraction: Metal5 0.192 fF/um against the platform's 0.086 | `top_recovery5` |
 | Top global route with fitted RC | n/a | 0 overflow, 5.97 m; setup +0.03 ns after the repair loop on global routes | `top_recovery5` |
 | Top setup on routed wires before the rounds, fitted RC | n/a | -0.23 ns at the slow corner; 10 pins over a limit after the first round (82 before) | `top_recovery5` |
+| Skew within `clk_acc` after the clock rounds (flat, flow's extraction) | 0.550 ns (sign-off parasitics) | 1.520 ns after the alignment round; 0.763 ns after two trim rounds (limit 0.7) | `top_recovery5` |
+| Skew within `pclk` (flat, flow's extraction) | within limit | 1.42 ns: the APB's gates hang on pclk leaves; feeding them from the root left 11 and 26 global-route overflows (open) | `top_recovery5` |
 
 Release 1.0's RTL was frozen at commit `d98f97b`, which registers each
 lane's `lane_idle` in the scheduler, the one change that the top's first
@@ -128,10 +130,14 @@ Release 1.1, the area recovery, is not made yet. Its RTL, floorplan and
 clock scripts are on the head, and the lane has been built to GDS and run
 through sign-off with them (run `lane_recovery1`). The top has been
 globally routed at the goal's outline without overflow and detailed routed
-without violation (run `top_recovery4`); a trial of sign-off on that
-database before its repair rounds found the items that the rounds repair,
-and two faults of the flow, now fixed. Still to come: the repair rounds at
-that outline and their round table, both sign-off runs with the figures
+without violation (runs `top_recovery4` and `top_recovery5`). The top's
+wire estimates are now fitted to its own extraction, which took setup on
+the routed database before the rounds from -1.72 to -0.23 ns, and a trim
+round after the clock alignment takes out delay buffers that routing made
+late (`clk_acc` skew 1.52 to 0.76 ns). Still open: `clk_acc` skew over
+0.7 ns by 0.06 ns and `pclk` skew at 1.42 ns on the last measured
+database, the repair rounds after the clock rounds and their round table
+(no build of this flow has run them), both sign-off runs with the figures
 written again into `runs/signoff.csv`, flat timing, scan shift and the
 hand-off views, all from one clean `make signoff`.
 
