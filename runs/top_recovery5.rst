@@ -81,6 +81,16 @@ synthesis.
   routes' -0.42 ns now bounds; 10 pins over a limit after round 1 against
   82 in build 2, and 147 nets inside the rounds' margins against 308.
 
+.. image:: top_recovery5.png
+   :alt: routing demand of build rc's global route
+
+The picture shows the routing demand of build rc's global route (guides
+crossing each 20 um square, blue through green to red at the 99.5th
+percentile, over the banks and lanes in grey), drawn by
+``scripts/route_demand.tcl`` and ``scripts/demand_png.py`` from its
+``5_1_grt.odb``. The demand lies in the spine, densest in its middle
+third, as in run ``top_recovery4``.
+
 Build rc2
 =========
 
