@@ -259,7 +259,8 @@ all three corners, as did that of ``make_signoff5``.
 lanes. It asserts asynchronously and is released through a two-flop
 synchronizer on ``clk_vit``, so ``clk_vit`` must run for the release, and the
 divided clocks run at the ``clk_vit`` rate while the core is in reset.
-``presetn`` does the same for the APB domain on ``pclk``. A functional start
+``presetn`` does the same for the APB domain on ``pclk``. A pulse of either
+reset of any width is a full reset of its domain. A functional start
 takes the steps below, with the resets released in either order (Mahonia-BD
 Interface Specification, sections 3, 4.4 and 7).
 
@@ -268,16 +269,19 @@ Interface Specification, sections 3, 4.4 and 7).
 #. Release ``presetn``. An access in the first ``pclk`` cycle after it waits
    until the pending registers are cleared.
 #. Release ``rst_n``. APB accesses, held with ``apb_pready`` low while the
-   core is in reset, then complete.
+   core is in reset, complete once the core has left reset, two ``pclk``
+   edges after the core reset is released.
 #. Send ``div_sync``, after which ``STATUS.SYNCED`` reads 1.
 #. Write the configuration and commit (section 9), after which
    ``STATUS.CFG_VALID`` reads 1.
 #. Start each search space at the first beat of a subframe once
    ``s_llr_tready`` is high.
 
-Because an APB access waits for as long as the core is in reset, the chip's
-APB interconnect must not time out on it. A beat offered in the first
-``clk_fe`` cycle after ``rst_n`` ends is not accepted.
+An access whose ``apb_pready`` is already high when ``rst_n`` falls completes
+on the next ``pclk`` edge, and every other access waits until the core has
+left reset. The chip's APB interconnect must not time out on that wait. A
+beat offered in the first ``clk_fe`` cycle after ``rst_n`` ends is not
+accepted.
 
 ``rst_n`` alone clears the queues, lanes, DCI FIFO, phase, ``SYNCED``,
 staged and active sets and ``CFG_VALID``, and closes every window. The bank
@@ -288,22 +292,8 @@ commit handshake is in flight, while the core runs on.
 
 A commit whose write to ``CTRL`` is still held when ``rst_n`` is asserted is
 not refused. The write waits through the reset and completes without error
-after it, with the outcome listed below (Mahonia-BD Interface Specification,
-section 7).
-
-=============================================  =================  ==========
-Handshake when ``rst_n`` is asserted           Pending set        CFG_VALID
-                                                                  after the
-                                                                  write
-=============================================  =================  ==========
-request raised, not yet seen by the core       taken after the    1
-                                               reset
-copy taken, acknowledge not yet sampled on     taken again after  1
-``pclk``                                       the reset
-acknowledge sampled on ``pclk``                lost               0
-=============================================  =================  ==========
-
-Software treats both outcomes alike. Once the write has completed it reads
+after it, and whether its set was taken is given in the Mahonia-BD Interface
+Specification, section 7. Once the write has completed, software reads
 ``STATUS`` and commits again, which changes no decoded result when the set is
 unchanged.
 
@@ -329,11 +319,13 @@ HOP          0x008                                ECCE offset for each ``tag mod
 CTRL         0x000                                ``COMMIT`` = 1, written last
 ===========  ===================================  =====================================
 
-The write to ``CTRL`` is held with ``apb_pready`` low for a few ``pclk`` and
-``clk_acc`` cycles, until the core has taken the copy. A search space without
-a valid active set takes the set at the commit, and later commits take effect
-at each search space's next take point. Reads return the pending values, not
-the set that the core is using.
+The write to ``CTRL`` is held with ``apb_pready`` low until the core has taken
+the copy, a few ``pclk`` and ``clk_acc`` cycles or longer while a subframe's
+first beat waits at the soft-symbol port (Mahonia-BD Interface
+Specification, section 4.3). A search space without a valid active set takes
+the set at the commit, and later commits take effect at each search space's
+next take point. Reads return the pending values, not the set that the core
+is using.
 
 10 Scan
 =======

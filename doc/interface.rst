@@ -50,6 +50,9 @@ registers. ``scan_in[4*l+7:4*l+4]`` and ``scan_out[4*l+7:4*l+4]`` carry the four
 chains of lane ``l``. ``test_mode`` and ``scan_en`` must be 0 in functional
 mode.
 
+A pulse of ``rst_n`` or ``presetn`` of any width is a full reset of its
+domain (section 7). ``pclk`` may stop between accesses.
+
 2.2 Soft-symbol stream (s_llr)
 ------------------------------
 
@@ -84,7 +87,8 @@ numbered ``i`` = 0, 1, 2 and so on, and marks the last with ``s_llr_tlast``.
 Beats of the two search spaces may be interleaved. Every beat of a subframe
 carries the same tag, and successive subframes of a search space carry
 successive tags. Each ECCE takes 12 beats (72 LLRs). A subframe carries at most
-24 ECCEs (288 beats). Beats numbered 288 and above are accepted and discarded.
+24 ECCEs (288 beats). A subframe may end at any beat. Beats numbered 288 and
+above are accepted and discarded.
 
 2.3 DCI result stream (m_dci)
 -----------------------------
@@ -145,7 +149,9 @@ with the running phase changes nothing. The modem can therefore send
 continue across a realignment, because both are timed on ``clk_fe`` edges
 alone.
 
-After ``rst_n`` the modem must send ``div_sync``. Until the first one is sampled,
+After ``rst_n`` the modem must send ``div_sync``. ``div_sync`` is sampled from
+the third ``clk_vit`` rising edge after ``rst_n`` rises. Strobes must be at
+least four ``clk_vit`` cycles apart. Until the first one is sampled,
 ``s_llr_tready`` and ``m_dci_tvalid`` stay low.
 
 4 Registers
@@ -207,6 +213,9 @@ CAND      ``[9]``      ``SIZE``         0      payload size select (SIZE0 or
                                                SIZE1)
 ========  ===========  ===============  =====  ==================================
 
+``SYNCED`` reads 1 in a read that starts three ``pclk`` cycles or more after
+``div_sync`` is sampled, because the bit crosses two synchronizer flops.
+
 A write is refused with ``apb_pslverr`` high, and changes nothing, when it
 would store any of the following:
 
@@ -216,7 +225,9 @@ would store any of the following:
 - any CAND entry of a level that does not exist for the search space's pending
   ``RMAX_LOG2`` (section 6.1), whatever the data.
 
-The refusal of a CAND entry holds whatever its ``VALID`` bit. A write with all
+The refusal of a CAND entry holds whatever its ``VALID`` bit. Lowering
+``RMAX_LOG2`` leaves the CAND entries of levels that no longer exist as they
+are. They read back as written, and the core ignores them. A write with all
 fields legal is taken whole. A write to STATUS changes nothing and responds
 without error, and CTRL reads 0 without error.
 
@@ -227,8 +238,9 @@ The core decodes with an active set of configuration per search space, which
 only a commit changes. A write of 1 to ``CTRL.COMMIT`` copies the whole pending
 set (every register of section 4.2 but CTRL and STATUS) into the core. The
 write itself is held with ``apb_pready`` low until the core has taken the
-copy, which takes a few ``pclk`` and ``clk_acc`` cycles. Any later access then
-completes normally. The copy is held in the core as the staged set.
+copy, which takes a few ``pclk`` and ``clk_acc`` cycles, or longer while a
+subframe's first beat waits at the soft-symbol port (below). Any later access
+then completes normally. The copy is held in the core as the staged set.
 
 Search space ``s`` takes the staged set as its active set at its next take
 point, and the staged set then stays as it is until the next commit. A take
@@ -239,21 +251,39 @@ staged set is taken at the commit itself. HOP, RNTI and THR are taken by both
 search spaces. Each one takes them at its own take point, and a candidate
 always carries the RNTIs and threshold of its own search space's active set.
 
-A take point beat is held (``s_llr_tready`` low) while candidates of ``s`` from
-its old window are still queued and not yet dispatched or dropped. The old
-candidates are therefore decoded with the old set, and the window that starts
-at the take point is decoded with the new set. A second commit before a search
-space reaches its take point replaces the staged set, and that search space
-takes the newer set.
+Whether a subframe's first beat is a take point is decided with the set
+staged on the ``clk_fe`` edge on which the port takes the beat. A commit that
+the core captures on that same edge counts as staged before the beat. The
+take waits while candidates of ``s`` from its old window are still queued and
+not yet dispatched or dropped, and the take point beat waits in the port's
+input buffer until the take is done (section 6.7). The old candidates are
+therefore decoded with the old set, and the window that starts at the take
+point is decoded with the new set.
+
+While a subframe's first beat of either search space is in the input buffer
+(taken by the port but not yet passed on), the core captures no commit. A
+commit whose request arrives then waits, and its write to ``CTRL`` stays held
+until that beat has left the buffer, which for a take point beat is when the
+take is done. A take point beat that the port takes while a commit write is
+held therefore takes the set that was staged when the port took it. That is
+the new set if the core had captured the commit by then, and otherwise the
+set staged before it, in which case the new set is staged for the next take
+point. A second commit before a search space reaches its take point replaces
+the staged set, and that search space takes the newer set.
 
 4.4 Access stalls
 -----------------
 
 ``apb_pready`` is held low, and the access waits, in these cases:
 
-- while the core is in reset (``rst_n`` asserted, or not yet released through
-  its synchronizer), for every access;
-- during a commit, for the write to ``CTRL`` that started it;
+- for every access from the fall of ``rst_n`` until the core has left reset,
+  two ``pclk`` rising edges after the core reset is released on the second
+  ``clk_vit`` rising edge after ``rst_n`` rises, except an access whose
+  ``apb_pready`` is already high when ``rst_n`` falls, which completes on the
+  next ``pclk`` edge;
+- during a commit, for the write to ``CTRL`` that started it, also while the
+  capture waits for a subframe's first beat to leave the input buffer
+  (section 4.3);
 - after ``presetn`` ends, until the pending registers have been cleared, which
   happens only when no commit handshake is in flight.
 
@@ -318,6 +348,8 @@ A beat ``i`` < 288 of search space ``s`` with tag ``t`` goes to word
 ``s``. Word ``w`` holds six signed 10-bit sums. In the first subframe of a
 window (``t`` mod R(v) = 0) the bank stores the beat's six LLRs, sign-extended.
 In later subframes it adds them, and each sum saturates at -511 and +511.
+Beats of a search space that its active set does not enable are accepted and
+discarded, and its banks are not written.
 
 After ``rst_n``, after a take point that changed Rmax, and after a set taken
 at the commit itself (section 4.3), a bank has no open window. It discards beats until the first subframe of a window at its own
@@ -337,7 +369,8 @@ an EOB record. A search space that is not enabled in its active set makes no
 boundaries.
 
 At most four boundaries can be open (queued and not yet closed by their EOB
-record). A last beat that would open a fifth is held until one closes.
+record). A boundary closes when its EOB record enters the output FIFO. A last
+beat that would open a fifth is held until one closes.
 
 6.4 Dispatch
 ------------
@@ -378,9 +411,10 @@ are written in search-space order (0 first).
 The records of a boundary leave before its EOB record, and EOB records leave in
 the order in which their boundaries were made. DCI records of different open
 boundaries may interleave, and the order of DCI records within a boundary is
-free. The output FIFO holds 16 records. The scheduler starts a candidate only
-while the free entries exceed the number of busy lanes plus the number of open
-boundaries, so a result or an EOB record never finds the FIFO full. While the
+free. The output FIFO holds 16 records besides the one on ``m_dci_tdata``.
+The scheduler starts a candidate only while the free entries exceed the
+number of busy lanes plus the number of open boundaries, so a result or an
+EOB record never finds the FIFO full. While the
 modem holds ``m_dci_tready`` low, the FIFO fills and dispatch stops, lanes
 finish their candidates and go idle, and ingress is held once a bank's pending
 loads block it (section 6.7).
@@ -388,20 +422,26 @@ loads block it (section 6.7).
 6.7 Ingress hold rules
 ----------------------
 
-``s_llr_tready`` is a register on ``clk_fe``. The block holds a beat, and then
-the stream behind it, in these cases:
+``s_llr_tready`` is a register on ``clk_fe``. The port takes beats into a
+two-beat input buffer, from which they pass through an issue stage to the
+banks. The block holds a beat, and then the stream behind it, in these cases:
 
-- the beat starts a window of bank ``b`` (first subframe) and word ``w`` is
-  still needed by a queued or loading candidate of ``b``, that is, it lies
-  between that candidate's next word to read and its last word;
+- word ``w`` of the beat lies in the range of a candidate of bank ``b`` that is
+  still queued (words 12 * ``START`` to 12 * (``START`` + L) - 1), in any
+  subframe and whether the beat stores or adds, until that candidate has been
+  dispatched or dropped;
+- a lane load or an earlier beat occupies bank ``b``, because loads have
+  priority over ingress, so a load in progress holds every beat of its bank;
 - the beat is a take point that must wait for old candidates (section 4.3),
   and every take point for up to two ``clk_fe`` cycles while the set is
   taken;
-- the beat is a last beat that would open a fifth boundary (section 6.3);
-- a lane load or an earlier beat occupies the bank, because loads have
-  priority over ingress.
+- the beat is a last beat that would open a fifth boundary (section 6.3).
 
-A held beat is accepted once the cause has gone. No beat is lost or reordered.
+A take point beat waits at the head of the input buffer, so the port takes it
+and the beat behind it before ``s_llr_tready`` falls. A beat held by any other
+rule waits in the issue stage, and the port takes the two beats behind it
+before ``s_llr_tready`` falls. A held beat goes on once the cause has gone. No
+beat is lost or reordered.
 
 6.8 Requests that meet
 ----------------------
@@ -427,23 +467,33 @@ DCI FIFO full                               Cannot happen. Dispatch stops first
 APB writes while a boundary is decoded      They change the pending set only.
                                             The queued and running candidates
                                             keep their headers (4.3).
-Commit while candidates are queued          The take point waits for them
-                                            (4.3).
+Commit while candidates are queued          The take point beat waits for
+                                            them in the input buffer and takes
+                                            the set staged when the port took
+                                            it (4.3).
+Commit while a subframe's first beat is in  The core captures the commit once
+the input buffer                            the beat has left the buffer, and
+                                            the write to ``CTRL`` is held until
+                                            then (4.3).
 ``div_sync`` while traffic runs             Only lengthens clock cycles
                                             (section 3). No beat or record is
                                             lost.
 A commit in flight when ``rst_n`` is        The write to ``CTRL`` completes after
 asserted                                    the reset. The set is taken if the
                                             acknowledge had not yet reached
-                                            ``pclk``, and lost otherwise
+                                            ``pclk``, and lost otherwise. A
+                                            write whose ``apb_pready`` is
+                                            already high completes on the next
+                                            ``pclk`` edge, and its set is lost
                                             (section 7).
 ==========================================  =====================================
 
 7 Resets
 ========
 
-Each reset alone acts as listed below. In mode ``shift`` both resets are held
-inactive inside the block.
+A pulse of ``rst_n`` or ``presetn`` of any width is a full reset of its
+domain. Each reset alone acts as listed below. In mode ``shift`` both resets
+are held inactive inside the block.
 
 ``rst_n`` alone:
 
@@ -452,15 +502,19 @@ inactive inside the block.
   phase counter, ``SYNCED``, the staged and active sets and ``CFG_VALID``;
 - leaves the bank SRAM contents as they are, but closes every window
   (section 6.2), so old sums are never added to;
-- leaves the pending APB registers as they are, and holds every APB access
-  while the core is in reset.
+- leaves the pending APB registers as they are, and holds APB accesses
+  while the core is in reset (section 4.4).
 
 After ``rst_n`` the modem must start each search space at the first beat of a
 subframe, because the block counts beats from 0 and a subframe cut by the
-reset cannot be resumed. After ``rst_n`` ends, ``s_llr_tready`` and ``m_dci_tvalid`` stay low until both
-``div_sync`` has been sampled and a new commit has completed. Software reads
-``STATUS`` and commits again; the pending registers still hold the last values
-written.
+reset cannot be resumed. Each search space may start at any tag. After
+``rst_n`` ends, ``s_llr_tready`` and ``m_dci_tvalid`` stay low until both
+``div_sync`` has been sampled and a new commit has completed. After a pulse
+of ``rst_n`` of any width, a ``STATUS`` read returns ``CFG_VALID`` 0 until
+the next commit and ``SYNCED`` 0 until ``div_sync`` is sampled, because a
+read that starts before the core has left reset is held until then (section
+4.4). Software reads ``STATUS`` and commits again, since the pending
+registers still hold the last values written.
 
 A commit whose write to ``CTRL`` is still held when ``rst_n`` is asserted is
 not refused. The write is held while the core is in reset, as every access is
@@ -468,14 +522,16 @@ not refused. The write is held while the core is in reset, as every access is
 the handshake has ended. The APB side keeps its request up through the core
 reset, while the core's side of the handshake resets to idle, so the outcome
 depends only on whether the core's acknowledge had been sampled on ``pclk``,
-as listed below.
+as listed below. A commit write whose ``apb_pready`` is already high when
+``rst_n`` falls completes on the next ``pclk`` edge instead, and its set is
+lost with the core's state.
 
 ==============================================  ==================  =============
 Handshake when ``rst_n`` is asserted            Pending set         ``CFG_VALID``
                                                                     after the
                                                                     write
 ==============================================  ==================  =============
-request raised, not yet seen by the core        taken after the     1
+request raised, copy not yet taken              taken after the     1
                                                 reset
 copy taken, acknowledge not yet sampled on      taken again after   1
 ``pclk``                                        the reset
@@ -491,10 +547,7 @@ wrote. Software treats both outcomes alike. Once the write has completed it
 reads ``STATUS`` and commits again, and a second commit of an unchanged set
 changes no decoded result. Where ``CFG_VALID`` already reads 1, the next
 commit finds a valid active set, so an enabled search space takes a changed
-set at its next take point (section 4.3) rather than at the commit itself. A
-commit whose handshake ended just before ``rst_n`` can still complete while
-the reset crosses into the ``pclk`` domain, and its set is lost, so only
-``STATUS`` shows the outcome.
+set at its next take point (section 4.3) rather than at the commit itself.
 
 ``presetn`` alone:
 
@@ -503,10 +556,11 @@ the reset crosses into the ``pclk`` domain, and its set is lost, so only
 - leaves the staged and active sets, the queues, the lanes and both streams
   running as they were.
 
-An access in the first ``pclk`` cycle after ``presetn`` ends is held until the
-pending registers are cleared, and then completes. A beat offered in the first
-``clk_fe`` cycle after ``rst_n`` ends is not accepted, because ``div_sync`` and
-a commit must come first.
+An access in the first ``pclk`` cycle after ``presetn`` ends, or one that the
+master keeps up through ``presetn``, is held until the pending registers are
+cleared, and then completes. A beat offered in the first ``clk_fe`` cycle
+after ``rst_n`` ends is not accepted, because ``div_sync`` and a commit must
+come first.
 
 8 Lane interface
 ================
@@ -551,8 +605,10 @@ abort    none         ends the current candidate
 =======  ===========  =======================================================
 
 Every candidate ends with exactly one result, after which the lane is free and
-``lane_idle`` is high. An abort to an idle lane is ignored. The result is given
-below.
+``lane_idle`` is high. ``lane_idle`` rises with ``res_valid``. The status-3
+result follows on the next ``acc_phase`` edge after the one that samples the
+abort beat. An abort sampled on the edge that shows a result is ignored, and
+so is an abort to an idle lane. The result is given below.
 
 ===========  =================================================================
 Bits         Contents

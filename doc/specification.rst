@@ -247,11 +247,39 @@ clk_acc cycle  Stage                                           Place
 
 A lane loads one beat of six sums on each ``clk_acc`` cycle, so an
 aggregation-24 candidate (288 data beats and two header beats) takes 580
-``clk_vit`` cycles to load. The decoder then runs 3 * K trellis steps, one for
-each ``clk_vit`` cycle at 32 butterflies, then K traceback steps and the CRC.
-At K = 48 this gives about 800 ``clk_vit`` cycles for each candidate, and 48
-candidates on four lanes take about 9,600 cycles (69 us) against the 13,824
-cycles (100 us) that the modem allows.
+``clk_vit`` cycles to load. The decoder then runs 3 * K + 12 trellis steps,
+six of which settle the path metrics and six find the best state, at one step
+for each ``clk_vit`` cycle at 32 butterflies and one for every two cycles at
+16. Traceback then reads K + 6 decision words, and the CRC is checked as the
+bits arrive. Counted in ``clk_vit`` cycles from the edge on which the lane
+takes the header beat to the first ``clk_acc`` edge after ``res_valid``
+rises, on which the top takes the result, a candidate takes the time T
+below.
+
+=======  ==========================================
+N_BFLY   T (``clk_vit`` cycles)
+=======  ==========================================
+32       24 * L + 4 * K + 37
+16       24 * L + 7 * K + 49, plus 1 for odd K
+=======  ==========================================
+
+The data beats take 24 * L cycles, each of the 3 * K + 12 trellis steps one
+or two cycles, and traceback K + 6 cycles. The other 19 cycles are the header
+and RNTI beats and the pipeline stages between the units. A result leaves
+only on an edge that ``acc_phase`` marks, which adds the cycle for odd K at
+16 butterflies. The built lane has 16 butterflies (section 8), so an
+aggregation-24 candidate at K = 48 takes 961 cycles, against 805 at 32. The
+formula and both figures were computed from the lane RTL in simulation, for
+K = 17, 24, 31, 32, 33, 40, 47 and 48 and every L at both counts.
+
+The top testbench's workload run queues 48 aggregation-24 candidates at
+K = 48 at the boundaries of one tag in both search spaces, and the four lanes
+share them. It counts 11,716 ``clk_vit`` cycles (85 us) from the edge on
+which the port takes the first of the two last beats of that tag, one for
+each search space, to the edge on which the modem takes the later of their
+two EOB records,
+against the 13,824 cycles (100 us) that the modem allows (run
+``make_signoff6``). A simulation of the present RTL gives the same figure.
 
 5 Clocks, resets and modes
 ==========================
@@ -302,12 +330,17 @@ through one release register of each of those clocks
 starts at a register of its own clock and the release crosses from
 ``clk_vit`` one register wide. Each of the two domains therefore takes its
 first edge out of reset one cycle of its own clock after the edge that
-released it before. Reset asserts in every domain at once. ``presetn`` resets the APB domain through its own synchronizer on
-``pclk``. What each reset alone does is given in the Interface Specification,
-section 7. The configuration crosses from ``pclk`` to ``clk_acc`` by a
-four-phase request and acknowledge through two-flop synchronizers, whose reset
-state is idle on both sides. The pending registers that cross as held data
-have no asynchronous reset. They are cleared synchronously after ``presetn``,
+released it before. Reset asserts in every domain at once. ``presetn`` resets
+the APB domain through its own synchronizer on ``pclk``. The core reset
+clears the APB side's core-ready flag asynchronously, and two ``pclk`` flops
+release it, so APB accesses wait from the assertion of ``rst_n`` until the
+core has left reset. What each reset alone does is given in the Interface
+Specification, section 7. The configuration crosses from ``pclk`` to
+``clk_acc`` by a four-phase request and acknowledge through two-flop
+synchronizers, whose reset state is idle on both sides. The capture on
+``clk_acc`` waits while a subframe's first beat is in the ingress skid buffer,
+so that the set that decided the beat's take point is the one taken there.
+The pending registers that cross as held data have no asynchronous reset. They are cleared synchronously after ``presetn``,
 once the returned acknowledge shows that no request is in flight, so that
 ``presetn`` in the middle of a commit cannot change the data being captured.
 

@@ -110,7 +110,7 @@ reason = "presetn is asserted asynchronously and released through its own two-fl
 scheme = "reset"
 from   = ["u_clk_rst.u_rst_sync.stage2_q"]
 modes  = ["func"]
-reason = "the core reset reaches the APB side only through the synchronizers of the commit handshake and the status bits"
+reason = "the core reset clears the APB side's core-ready synchronizer at once and is released through its two pclk flops; the commit handshake and status bits cross through their own synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -19,6 +19,7 @@ module apb_regs (
   input  logic                          scan_en,
   input  logic                          synced,
   input  logic [1:0]                    take,
+  input  logic                          capture_hold,
   output logic                          cfg_valid,
   output logic [1:0]                    staged_pending,
   output logic [1:0][3:0]               staged_rmax_log2,
@@ -47,10 +48,16 @@ module apb_regs (
   logic ack_seen;
   logic ack_q;
 
+  // The core reset clears core_ready at once and is released through two
+  // pclk flops, so no access completes on a later edge of a reset of any width.
+  logic core_clear_n;
+
+  assign core_clear_n = prst_n & rst_core_n;
+
   sync2 u_core_sync (
     .clk   (pclk_root),
-    .rst_n (prst_n),
-    .d     (rst_core_n),
+    .rst_n (core_clear_n),
+    .d     (1'b1),
     .q     (core_ready)
   );
 
@@ -436,14 +443,15 @@ module apb_regs (
     .q     (req_seen)
   );
 
-  // The acknowledge follows the request, and its rising edge takes the copy
-  assign capture = req_seen & !ack_q;
+  // The acknowledge follows the capture, which waits while a subframe's
+  // first beat is buffered at the soft-symbol port
+  assign capture = req_seen & !ack_q & !capture_hold;
 
   always_ff @(posedge clk_acc or negedge rst_acc_n) begin
     if (!rst_acc_n) begin
       ack_q <= 1'b0;
     end else begin
-      ack_q <= req_seen;
+      ack_q <= req_seen & (ack_q | !capture_hold);
     end
   end
 

@@ -79,6 +79,7 @@ module bd_top (
   logic                  cfg_valid;
   logic [1:0]            take;
   logic [1:0]            staged_pending;
+  logic                  capture_hold;
   logic [1:0][3:0]       staged_rmax_log2;
   logic [1:0]            act_enable;
   logic [1:0][3:0]       act_rmax_log2;
@@ -107,6 +108,7 @@ module bd_top (
     .scan_en          (scan_en),
     .synced           (synced),
     .take             (take),
+    .capture_hold     (capture_hold),
     .cfg_valid        (cfg_valid),
     .staged_pending   (staged_pending),
     .staged_rmax_log2 (staged_rmax_log2),
@@ -172,6 +174,7 @@ module bd_top (
     .act_hop          (act_hop),
     .act_cand         (act_cand),
     .take             (take),
+    .capture_hold     (capture_hold),
     .queued           (queued),
     .load_want        (load_want),
     .load_claim       (load_claim),

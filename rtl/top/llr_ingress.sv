@@ -18,6 +18,7 @@ module llr_ingress (
 
   // Staged and active sets
   input  logic [1:0]         staged_pending,
+  output logic               capture_hold,
   input  logic [1:0][3:0]    staged_rmax_log2,
   input  logic [1:0]         act_enable,
   input  logic [1:0][3:0]    act_rmax_log2,
@@ -219,13 +220,10 @@ module llr_ingress (
   // The take waits until the issue stage is empty and no old candidate of
   // this search space is queued or still reading the active set for its
   // header. The decision is registered to keep the head decode off the
-  // active-set enables. A commit can land between decision and strobe, so the
-  // strobe checks the staged Rmax once more and is dropped if the newer set
-  // does not start here.
+  // active-set enables.
   logic        stage_valid;
   logic        take_armed;
   logic        take_space;
-  logic [10:0] take_tag;
 
   assign take_start = head_take_point & ~stage_valid & ~space_busy[head_space] & ~take_armed;
 
@@ -233,20 +231,28 @@ module llr_ingress (
     if (!rst_acc_n) begin
       take_armed <= 1'b0;
       take_space <= 1'b0;
-      take_tag   <= '0;
     end else begin
       take_armed <= take_start;
       take_space <= head_space;
-      take_tag   <= head_tag;
     end
   end
 
-  always_comb begin
-    logic aligned;
-    aligned = (take_tag & low_mask(staged_rmax_log2[take_space])) == 11'd0;
-    take[0] = take_armed & ~take_space & staged_pending[0] & aligned;
-    take[1] = take_armed & take_space & staged_pending[1] & aligned;
-  end
+  assign take[0] = take_armed & ~take_space;
+  assign take[1] = take_armed & take_space;
+
+  // A subframe's first beat decides its take point with the set staged when
+  // the port took it, so no commit is captured while such a beat is buffered.
+  logic        behind_valid;
+  logic [48:0] behind;
+  logic        behind_space;
+  logic        behind_index_zero;
+
+  assign behind_valid      = (write_pointer - read_pointer) == 2'd2;
+  assign behind            = fifo_data[~read_pointer[0]];
+  assign behind_space      = behind[36];
+  assign behind_index_zero = (behind_space == head_space) ? head_last
+                           : (ecce_count[behind_space] == 5'd0) && (beat_count[behind_space] == 4'd0);
+  assign capture_hold      = (head_valid & head_index_zero) | (behind_valid & behind_index_zero);
 
   // ==========================================================================
   // Issue stage
@@ -364,7 +370,7 @@ module llr_ingress (
   logic [3:0] level_write;
   logic [3:0] level_end;
   logic [3:0] level_blocked;
-  logic [3:0] level_overwrite;
+  logic [3:0] level_needed;
 
   always_comb begin
     for (int level = 0; level < 4; level++) begin
@@ -374,7 +380,7 @@ module llr_ingress (
       level_write[level]     = stage_exists[level] & ~stage_discard & window_now[level];
       level_end[level]       = stage_last & stage_exists[level] & stage_close[level] & window_now[level];
       level_blocked[level]   = level_write[level] & (bank_loading[bank] | load_claim[bank] | load_want[bank]);
-      level_overwrite[level] = level_write[level] & stage_first[level] & |(stage_range[level] & queued[bank]);
+      level_needed[level]    = level_write[level] & |(stage_range[level] & queued[bank]);
     end
   end
 
@@ -382,7 +388,7 @@ module llr_ingress (
                & ~slot_taken
                & ~word_busy
                & ~|level_blocked
-               & ~|level_overwrite
+               & ~|level_needed
                & ~(|level_end & table_full);
 
   always_ff @(posedge clk_acc or negedge rst_acc_n) begin
