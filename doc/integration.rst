@@ -330,26 +330,17 @@ is using.
 10 Scan
 =======
 
-Every flop is a scan flop. The 20 chains are listed below with the lengths
-traced by the scan shift runs of ``make_signoff5`` (``make scan-shift-top``
-and ``make scan-shift-lane``). Those of ``make_signoff6`` passed all 48 and
-all 10 of their items as well.
+Every flop is a scan flop. The top's own registers form four chains on
+``scan_in[3:0]`` and ``scan_out[3:0]``, and each lane ``l`` (0 to 3) adds four
+chains through its pins on ``scan_in[4l+7:4l+4]`` and
+``scan_out[4l+7:4l+4]``. The length of each chain is given in the Mahonia-BD
+Specification, section 11.
 
-=====================  ======  ========================  ===========================
-Chains                 Count   Flops per chain           Ports
-=====================  ======  ========================  ===========================
-top's own registers    4       1446, 1446, 1446, 1443    ``scan_in[3:0]``,
-                                                         ``scan_out[3:0]``
-lane l (0 to 3)        4 each  882, 882, 882, 879        ``scan_in[4l+7:4l+4]``,
-                                                         ``scan_out[4l+7:4l+4]``
-=====================  ======  ========================  ===========================
-
-The chains hold 19,881 flops. In mode ``shift``, ``test_mode`` and
-``scan_en`` are 1, ``tclk`` clocks every register at 25 MHz through the open
-clock gates, and both resets are held inactive inside. The tester still
+In mode ``shift``, ``test_mode`` and ``scan_en`` are 1, ``tclk`` clocks every
+register at 25 MHz through the open clock gates, and both resets are held inactive inside. The tester still
 holds ``rst_n`` and ``presetn`` high, because they clear the reset
 synchronizers' own flops, which sit on the chains. The longest chain loads
-in 57.84 us. Capture takes ``test_mode`` at 1 and ``scan_en`` at 0, and no
+in 57.72 us. Capture takes ``test_mode`` at 1 and ``scan_en`` at 0, and no
 constraints are given for it. After a scan session the registers hold
 shifted data, so a functional start begins again with both resets.
 

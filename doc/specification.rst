@@ -734,14 +734,15 @@ Every flop is a scan flop (``sg13g2_sdfrbp``), swapped in at the floorplan
 before the power grid is built, and chains are stitched by location after
 global placement. A synchronizer's first stage is always followed on its
 chain by its own second stage, so that no chain ends on a first stage. The
-chains are listed below.
+chains are listed below, with the lengths that the floorplan check traced in
+the placed databases of runs ``lane_recovery2`` and ``top_recovery6``.
 
 =============  ======  ===========================  ===========================
 Level          Chains  Flops per chain              Ports
 =============  ======  ===========================  ===========================
 ``bd_lane``    4       882, 882, 882, 879           ``scan_in[3:0]``,
                                                     ``scan_out[3:0]``
-``bd_top``     4       1,442 to 1,445               ``scan_in[3:0]``,
+``bd_top``     4       1,443, 1,443, 1,443, 1,443   ``scan_in[3:0]``,
                                                     ``scan_out[3:0]``
 each lane in   4       through the lane's pins      ``scan_in[4l+7:4l+4]``,
 the top                                             ``scan_out[4l+7:4l+4]``

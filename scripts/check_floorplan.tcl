@@ -420,6 +420,7 @@ proc feeds_data {first second} {
 set sync_pattern [setting SCAN_SYNC_FIRST]
 set on_chain {}
 set complete 0
+set chain_lengths {}
 set chain_problems {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
@@ -466,6 +467,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend chain_problems "chain $chain ends on synchronizer stage [$previous getName]"
       } elseif { $length > 0 } {
         incr complete
+        lappend chain_lengths $length
       } else {
         lappend chain_problems "chain $chain is empty"
       }
@@ -477,7 +479,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 result [expr {$complete == $chain_count && [llength $chain_problems] == 0}] scan_chains \
-  "$complete of $chain_count chains from scan_in to scan_out [lrange $chain_problems 0 3]"
+  "$complete of $chain_count chains from scan_in to scan_out, lengths [join $chain_lengths {, }] [lrange $chain_problems 0 3]"
 result [expr {[dict size $on_chain] == [llength $scan_flops] && [llength $scan_flops] > 0}] scan_coverage \
   "[dict size $on_chain] of [llength $scan_flops] scan flops on a chain"
 
