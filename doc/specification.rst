@@ -650,13 +650,21 @@ into subtrees of at most 400 sinks. After routing, one quarter of the
 subtree of about 300 sinks stayed within 0.2 ns (run ``top_pass5``).
 
 The APB's 59 register group gates (the pending configuration copies) are
-left where the tree builder hangs them, on leaves of the ``pclk`` tree,
-and the registers behind them arrive up to 1.4 ns after the other APB
+left where the tree builder hangs them, on leaves of the ``pclk`` tree, and
+the registers behind them arrived up to 1.4 ns after the other APB
 registers, flat at the slow corner (run ``top_recovery5``), against the
-domain skew limit of 0.7 ns. This is open. Feeding them from the root as
-the gates of ``clk_acc`` and ``clk_fe`` are fed, by 59 branches from the
-clock centre or by eight feeds amid the gates, left 11 and 26 global-route
-overflows at the goal's outline (same run).
+domain skew limit of 0.7 ns. Feeding them from the root as the gates of
+``clk_acc`` and ``clk_fe`` are fed, by 59 branches from the clock centre or
+by eight feeds amid the gates, left 11 and 26 global-route overflows at the
+goal's outline (same run). ``pclk``, which is related to no other clock, is
+therefore aligned within itself instead: the ungated registers on each leaf
+net and each gate's group get delay buffers up to the latest ``pclk`` group,
+which the database keeps as a target of its own for the trim step. In a
+trial alignment on the database after the tree of run ``top_recovery6``
+(placement estimates, slow corner), the ungated registers arrived at 3.82 to
+4.04 ns and the gated groups at 4.34 to 4.44 ns, and 35 buffers on nine
+leaf nets and 16 ahead of gates brought every group within 0.08 ns of the
+target.
 
 The alignment plans its delay buffers on estimated wires, before they are
 legalized and routed, so a third step takes buffers out where that went

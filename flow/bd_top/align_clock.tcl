@@ -149,6 +149,37 @@ foreach name {u_lane0 u_lane1 u_lane2 u_lane3} {
   lappend groups [list $name $pin $lane_insertion $pin]
 }
 
+# pclk, which is related to no other clock, is aligned within itself: the
+# registers on each leaf net of its tree, and each register group behind a
+# gate of its own. With the gates hung on leaves of the pclk tree, the
+# pending configuration copies behind them arrived 1.4 ns after the
+# ungated APB registers, flat at the slow corner (run top_recovery5).
+set pclk_groups {}
+set pclk_root_pin [get_pins -hierarchical u_clk_rst?u_pclk_mux?u_cell/X]
+set pclk_nets [dict create]
+foreach pin [clock_sinks [get_nets -of_objects $pclk_root_pin]] {
+  dict lappend pclk_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set index 0
+dict for {net pins} $pclk_nets {
+  lappend pclk_groups [list pclk_$index $pins 0.0 $pins]
+  incr index
+}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
+  if {[string match u_clk_rst* [get_full_name $cell]]} {
+    continue
+  }
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  if {[lindex $clocks 0] ne "pclk"} {
+    continue
+  }
+  set sinks [clock_sinks [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+  if {[llength $sinks] > 0} {
+    lappend pclk_groups [list "pclk_[get_full_name $cell]" $sinks 0.0 $pin]
+  }
+}
+
 # The APB registers and their root, for the shift-mode alignment below
 set apb_pins   [register_clock_pins pclk]
 set pclk_root  [get_pins -hierarchical u_clk_rst?u_pclk_mux?u_cell/X]
@@ -177,6 +208,15 @@ if {[info exists ::clock_align_mode] && $::clock_align_mode eq "trim"} {
   foreach group $groups {
     lassign $group tag pins offset loads
     incr trimmed [trim_group $tag $pins $offset $target $loads]
+  }
+  set property [odb::dbDoubleProperty_find $block clock_align_target_pclk]
+  if {$property ne "NULL"} {
+    set pclk_target [$property getValue]
+    utl::info FLW 156 "pclk arrival target [format %.3f $pclk_target] ns, as aligned."
+    foreach group $pclk_groups {
+      lassign $group tag pins offset loads
+      incr trimmed [trim_group $tag $pins $offset $pclk_target $loads]
+    }
   }
   set_case_analysis 1 [get_ports test_mode]
   incr trimmed [trim_group pclk $apb_pins 0.0 [median_arrival $acc_pins 0.0] $pclk_loads]
@@ -207,6 +247,25 @@ if {$property eq "NULL"} {
 foreach group $groups {
   lassign $group tag pins offset loads
   delay_group $tag $pins $offset $target $loads $::clock_align_prefix
+}
+
+set pclk_target 0.0
+foreach group $pclk_groups {
+  lassign $group tag pins offset roots
+  set arrival [median_arrival $pins $offset]
+  utl::info FLW 153 "Group $tag: [llength $pins] sinks, arrival [format %.3f $arrival] ns."
+  set pclk_target [expr {max($pclk_target, $arrival)}]
+}
+utl::info FLW 156 "pclk arrival target [format %.3f $pclk_target] ns."
+set property [odb::dbDoubleProperty_find $block clock_align_target_pclk]
+if {$property eq "NULL"} {
+  odb::dbDoubleProperty_create $block clock_align_target_pclk $pclk_target
+} else {
+  $property setValue $pclk_target
+}
+foreach group $pclk_groups {
+  lassign $group tag pins offset loads
+  delay_group $tag $pins $offset $pclk_target $loads $::clock_align_prefix
 }
 
 # ============================================================================
