@@ -194,6 +194,14 @@ export CAP_MARGIN              = 20
 export GRT_REPAIR_ARGS         = -setup_margin 0.05 -max_iterations 300
 export GRT_ANTENNA_ITERATIONS  = 3
 export GRT_REPAIR_PASSES       = 3
+
+# Clock nets on Metal4 and Metal5: on Metal2 to Metal5 the overflow
+# iterations left one gated tree's root net on 9.2 mm of guides (run
+# top_recovery6). A clock net whose guides run longer than CLOCK_DETOUR_RATIO
+# times the span of its pins plus CLOCK_DETOUR_SLACK um is reported.
+export CLOCK_MIN_ROUTING_LAYER = Metal4
+export CLOCK_DETOUR_RATIO      = 4
+export CLOCK_DETOUR_SLACK      = 500
 export ANTENNA_RATIO_MARGIN    = 20
 
 # Antennas left after detailed routing get diodes and a further route, at

@@ -9,6 +9,62 @@
 
 set placement_args [expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : ""}]
 
+# ============================================================================
+# Clock nets on detours
+# ============================================================================
+# No repair touches a clock net, so each one whose guides run far beyond the
+# span of its pins is reported. The overflow iterations left the root net of
+# a DCI FIFO entry's gated tree, 617 um across its pins, on 9.2 mm of guides
+# over the whole die height (1.45 pF, 9.6 ns to one buffer), and hold read
+# -10.6 ns at the slow corner (run top_recovery6). Marking such a net for the
+# incremental router left it on the same route.
+proc guide_length {net} {
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set length [expr {$length + max([$box dx], [$box dy])}]
+  }
+  return [expr {$length / 1000.0}]
+}
+
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0}]
+}
+
+set detoured 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set span [pin_span $net]
+  set length [guide_length $net]
+  if {$length > $::env(CLOCK_DETOUR_RATIO) * $span + $::env(CLOCK_DETOUR_SLACK)} {
+    utl::warn FLW 186 [format "Clock net %s: %.0f um of guides for %.0f um across its pins." \
+      [$net getName] $length $span]
+    incr detoured
+  }
+}
+utl::info FLW 187 "Clock nets on detours: $detoured."
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
