@@ -627,7 +627,11 @@ wire from the centre. Each is driven from the root mux output by a placed
 branch of its own, up or down the spine and along the feed strip, with the
 trunks' buffer. Every clock net but the trunks is routed with the default
 rule, since the global router gave up the rules of the tree's root nets one
-round at a time under congestion. The tree builder balances each clock net on its
+round at a time under congestion. Clock nets are routed on Metal4 and
+Metal5 only. With Metal2 and Metal3 open to them, the global router's
+overflow iterations left the root net of one DCI FIFO entry's gated tree,
+617 um across its pins, on 9.2 mm of guides (1.45 pF and 9.6 ns of wire
+delay, run ``top_recovery6``). The tree builder balances each clock net on its
 own, so the branches are then aligned by delay buffers at their roots: the
 ``clk_acc`` tree, the ``clk_fe`` tree, the top's own ``clk_vit`` registers,
 and each lane, whose arrival counts at its registers, that is at its clock

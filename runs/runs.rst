@@ -66,4 +66,7 @@ Run                      Level    Stage reached  WNS     TNS     Hold    Overflo
 ``top_recovery5`` (rc)   bd_top   detail route   -0.42   n/a     +0.08   0         n/a     n/a      flow
 ``top_recovery5`` (rc2)  bd_top   global route   +0.03   0.00    +0.08   0         n/a     n/a      flow
 ``top_recovery5`` (pc2)  bd_top   global route   n/a     n/a     +0.08   26        n/a     n/a      flow
+``lane_recovery2``       bd_lane  GDS            +0.292  0.00    +0.093  0         0       494,272  sign-off
+``top_recovery6`` (a)    bd_top   global route   -1.13   -13.95  -10.62  0         n/a     n/a      flow
+``top_recovery6`` (b)    bd_top   detail route   -0.51   -1.48   -3.82   0         0       n/a      flow
 =======================  =======  =============  ======  ======  ======  ========  ======  =======  ========

@@ -32,7 +32,14 @@ commit `ff7323a`, the same design and flow files). Open, each in
   configuration copies and DCI FIFO in flip-flops.
 
 The table below and the picture are from release 1.0. Since then the
-design has been reworked for area (release 1.1, in progress, not yet run
+top's RTL has had three defects at its ports repaired (commit `16aa60b`): a
+commit made after the port took a take point beat is no longer taken at that
+take point, no APB access completes on a later `pclk` edge of a core reset
+of any width, and the adds of a later subframe wait, as a first subframe's
+writes do, while their word lies in a queued candidate's range. The port
+testbench `tests/bench/bd_top_port_tb.sv` fails on each defect before the
+repair and passes after it (`tb/README.rst`, section 9). The design has
+also been reworked for area (release 1.1, in progress, not yet run
 through `make signoff`): the crossbar is a chain of selects beside the
 banks, register groups that one enable serves are clocked through clock
 gates instead of a multiplexer on every bit, the divided domains release
@@ -60,6 +67,9 @@ section 7.3 of the specification. What the head has shown so far:
 | Top setup on routed wires before the rounds, fitted RC | n/a | -0.23 ns at the slow corner; 10 pins over a limit after the first round (82 before) | `top_recovery5` |
 | Skew within `clk_acc` after the clock rounds (flat, flow's extraction) | 0.550 ns (sign-off parasitics) | 1.520 ns after the alignment round; 0.763 ns after two trim rounds (limit 0.7) | `top_recovery5` |
 | Skew within `pclk` (flat, flow's extraction) | within limit | 1.42 ns: the APB's gates hang on pclk leaves; feeding them from the root left 11 and 26 global-route overflows (open) | `top_recovery5` |
+| Lane rebuilt on an empty build folder | n/a | the same figures and verdict as `lane_recovery1` | `lane_recovery2` |
+| Top utilization with the port repairs | 29.6% | 50.1% of the rows after placement, 54.8% with repair and tree cells | `top_recovery6` |
+| Top global route with the port repairs | n/a | 0 overflow after 24 of 30 overflow iterations; a clock net on 9.2 mm of guides (hold -10.6 ns) until clock nets were kept to Metal4 and Metal5, then setup -0.51 ns after the repairs | `top_recovery6` |
 
 Release 1.0's RTL was frozen at commit `d98f97b`, which registers each
 lane's `lane_idle` in the scheduler, the one change that the top's first
@@ -117,6 +127,8 @@ recovery follows them.
 Version 1.0 is not signed off. In that run the lane gave `SIGNOFF PASS` and
 the top `SIGNOFF OPEN`, with the die-area goal open. The die-area goal and
 the top's utilization stand open with the figures and cause given above.
+Its RTL has the three port defects that the head repairs (the take point,
+the APB hold in core reset and the adds into a queued candidate's words).
 
 To rebuild it, check out commit `0430ba8` (`git checkout 0430ba8`) with
 the tools listed under Tools and run `make signoff`, which takes six and a half hours or so on 15 cores and writes its
@@ -126,20 +138,20 @@ on its results alone.
 
 ## Release 1.1
 
-Release 1.1, the area recovery, is not made yet. Its RTL, floorplan and
-clock scripts are on the head, and the lane has been built to GDS and run
-through sign-off with them (run `lane_recovery1`). The top has been
-globally routed at the goal's outline without overflow and detailed routed
-without violation (runs `top_recovery4` and `top_recovery5`). The top's
-wire estimates are now fitted to its own extraction, which took setup on
-the routed database before the rounds from -1.72 to -0.23 ns, and a trim
-round after the clock alignment takes out delay buffers that routing made
-late (`clk_acc` skew 1.52 to 0.76 ns). Still open: `clk_acc` skew over
-0.7 ns by 0.06 ns and `pclk` skew at 1.42 ns on the last measured
-database, the repair rounds after the clock rounds and their round table
-(no build of this flow has run them), both sign-off runs with the figures
-written again into `runs/signoff.csv`, flat timing, scan shift and the
-hand-off views, all from one clean `make signoff`.
+Release 1.1, the area recovery with the port repairs, is not made yet. Its
+RTL, floorplan and clock scripts are on the head, and the lane has been
+built to GDS and run through sign-off with them twice, with equal figures
+(runs `lane_recovery1` and `lane_recovery2`). The top has been globally
+routed at the goal's outline without overflow and detailed routed (runs
+`top_recovery4` to `top_recovery6`). Its wire estimates are fitted to its
+own extraction, a trim round after the clock alignment takes out delay
+buffers that routing made late, `pclk` is aligned within itself, and clock
+nets are globally routed on Metal4 and Metal5 only. Not yet run on the
+head: the repair rounds after the clock rounds and their round table, both
+sign-off runs with the figures written again into `runs/signoff.csv`, flat
+timing, scan shift and the hand-off views, all from one clean `make
+signoff`. Until then the `clk_acc` skew (0.763 ns against 0.7 in
+`top_recovery5`) and the `pclk` skew stay open.
 
 ## Layout of the repository
 
