@@ -69,4 +69,5 @@ Run                      Level    Stage reached  WNS     TNS     Hold    Overflo
 ``lane_recovery2``       bd_lane  GDS            +0.292  0.00    +0.093  0         0       494,272  sign-off
 ``top_recovery6`` (a)    bd_top   global route   -1.13   -13.95  -10.62  0         n/a     n/a      flow
 ``top_recovery6`` (b)    bd_top   detail route   -0.51   -1.48   -3.82   0         0       n/a      flow
+``top_recovery6`` (r3)   bd_top   repair rounds  +0.226  n/a     -0.589  0         n/a     n/a      flow
 =======================  =======  =============  ======  ======  ======  ========  ======  =======  ========

@@ -68,8 +68,60 @@ after the second and none after the seventh, and 4.78 m of wire (Metal2
 then found 83 violations, and after 98 diodes and a second detailed route
 (none left after its fifth pass) it found none.
 
+Round 1 of the repair rounds read the routed database at the slow corner,
+on the flow's extraction scaled by 1.12: setup +0.25 ns against -0.23 ns in
+build rc of run ``top_recovery5``, hold -0.82 ns (TNS -97.9 ns) before any
+hold repair on the routed wires, and 146 signal nets inside the rounds'
+slew and capacitance margins.
+
+Clock rounds
+============
+
+The first three rounds ran with 14 threads (the second twice, since its
+first session stopped on a script that changed under it). Their lines of
+the round table::
+
+  round 1 (tree) at slow: 3 inserted, 0 resized, 16 removed, 18 nets routed again;
+    setup +0.253 to +0.246 ns, hold -0.818 to -1.150 ns, 6 pins over a limit, 149 nets inside a margin
+  round 2 (align) at slow: 329 inserted, 0 resized, 16 removed, 60 nets routed again;
+    setup +0.246 to +0.235 ns, hold -1.150 to -0.589 ns, 6 pins over a limit, 148 nets inside a margin
+  round 3 (trim) at slow: 0 inserted, 0 resized, 16 removed, 30 nets routed again;
+    setup +0.235 to +0.226 ns, hold -0.589 to -0.589 ns, 6 pins over a limit, 149 nets inside a margin
+
+The column of removed cells reads 16 in every round. The trim round's own
+log says that it removed 16 delay buffers, but the first two removed none,
+so the count in ``eco.tcl`` also takes in cells that ``remove_fillers``
+takes out and that its first list had not left out. The alignment target
+was 4.562 ns, and ``pclk``'s own 4.423 ns. The flat clock report (``scripts/clock_report.tcl`` on the round's netlist
+and slow extraction with the lanes' routed netlist and slow extraction,
+mode ``func``) gave the figures below.
+
+=========  ================  ================  ================
+Clock      After round 1     After round 2     After round 3
+           min to max, ns    min to max, ns    min to max, ns
+=========  ================  ================  ================
+clk_vit    4.052 to 4.712    4.414 to 4.786    4.414 to 4.787
+clk_acc    3.288 to 4.765    4.360 to 5.828    4.355 to 5.828
+clk_fe     3.725 to 3.938    4.431 to 4.647    4.431 to 4.648
+pclk       3.859 to 4.432    4.378 to 4.801    4.262 to 4.543
+=========  ================  ================  ================
+
+After round 2 the skew is 0.372 ns in ``clk_vit``, 0.216 ns in ``clk_fe``
+and 0.423 ns in ``pclk`` (0.573 ns before its alignment), all within the
+0.7 ns limit. ``clk_acc`` spreads over 1.467 ns. Its latest sinks
+(``u_apb.act_rnti[122]``, 5.828 ns, over the 5.1 ns insertion limit) lie
+below the gate of the active set of search space 1, whose tree has a net
+with pins 1.4 mm apart that carried 1.1 pF on the global routes. The trim
+round took 16 delay buffers out of groups up to 0.29 ns late and brought
+``pclk`` to 0.281 ns, but left ``clk_acc`` at 1.473 ns, because those late
+sinks lie below the gate and not below a delay chain. The spread of the
+active set's registers over the spine is the next item to close. One
+crossing pair is over its 0.8 ns limit, ``u_ingress.fifo_data[47]`` to
+``u_apb.act_rmax_log2[4]`` (1.304 ns), a scan connection into the active
+set.
+
 Not run
 =======
 
-The repair rounds on the routed database, sign-off, flat timing and scan
-shift did not run on this build.
+The eleven repair rounds after round 3, sign-off, flat timing and scan
+shift did not run to their end on this build.

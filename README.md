@@ -69,6 +69,7 @@ section 7.3 of the specification. What the head has shown so far:
 | Skew within `pclk` (flat, flow's extraction) | within limit | 1.42 ns: the APB's gates hang on pclk leaves; feeding them from the root left 11 and 26 global-route overflows (open) | `top_recovery5` |
 | Lane rebuilt on an empty build folder | n/a | the same figures and verdict as `lane_recovery1` | `lane_recovery2` |
 | Top utilization with the port repairs | 29.6% | 50.1% of the rows after placement, 54.8% with repair and tree cells | `top_recovery6` |
+| Skew after the clock rounds with the port repairs (flat, flow's extraction) | 0.550 ns (`clk_acc`) | `pclk` 0.281 ns, `clk_vit` 0.373 ns, `clk_fe` 0.216 ns; `clk_acc` 1.473 ns and insertion 5.828 ns below the active set's gate (open) | `top_recovery6` |
 | Top global route with the port repairs | n/a | 0 overflow after 24 of 30 overflow iterations; a clock net on 9.2 mm of guides (hold -10.6 ns) until clock nets were kept to Metal4 and Metal5, then setup -0.51 ns after the repairs | `top_recovery6` |
 
 Release 1.0's RTL was frozen at commit `d98f97b`, which registers each
@@ -150,8 +151,11 @@ nets are globally routed on Metal4 and Metal5 only. Not yet run on the
 head: the repair rounds after the clock rounds and their round table, both
 sign-off runs with the figures written again into `runs/signoff.csv`, flat
 timing, scan shift and the hand-off views, all from one clean `make
-signoff`. Until then the `clk_acc` skew (0.763 ns against 0.7 in
-`top_recovery5`) and the `pclk` skew stay open.
+signoff`. The `pclk` skew is within its limit once `pclk` is aligned
+within itself (0.281 ns in `top_recovery6`). The `clk_acc` skew and
+insertion (1.473 and 5.828 ns after the clock rounds of `top_recovery6`,
+below the gate of an active set whose registers spread over the spine)
+stay open.
 
 ## Layout of the repository
 
