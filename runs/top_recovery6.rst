@@ -120,6 +120,11 @@ crossing pair is over its 0.8 ns limit, ``u_ingress.fifo_data[47]`` to
 ``u_apb.act_rmax_log2[4]`` (1.304 ns), a scan connection into the active
 set.
 
+The crossing check of sign-off ran on the flow's routed database before
+the rounds (``signoff run signoff/bd_top.toml --only crossings -D
+stage=base``) and passed all 8 items, with the core reset now clearing the
+APB side's core-ready synchronizer.
+
 Not run
 =======
 
