@@ -77,9 +77,10 @@ slew and capacitance margins.
 Clock rounds
 ============
 
-The first three rounds ran with 14 threads (the second twice, since its
+The first four rounds ran with 14 threads (the second twice, since its
 first session stopped on a script that changed under it). Their lines of
-the round table::
+the round table, the fourth being the first repair round (hold at the fast
+corner, 1,369 delay cells)::
 
   round 1 (tree) at slow: 3 inserted, 0 resized, 16 removed, 18 nets routed again;
     setup +0.253 to +0.246 ns, hold -0.818 to -1.150 ns, 6 pins over a limit, 149 nets inside a margin
@@ -87,6 +88,8 @@ the round table::
     setup +0.246 to +0.235 ns, hold -1.150 to -0.589 ns, 6 pins over a limit, 148 nets inside a margin
   round 3 (trim) at slow: 0 inserted, 0 resized, 16 removed, 30 nets routed again;
     setup +0.235 to +0.226 ns, hold -0.589 to -0.589 ns, 6 pins over a limit, 149 nets inside a margin
+  round 4 (fast) at fast: 1369 inserted, 0 resized, 16 removed, 1303 nets routed again;
+    setup +2.569 to +2.568 ns, hold -0.637 to -0.178 ns, 0 pins over a limit, 1 nets inside a margin
 
 The column of removed cells reads 16 in every round. The trim round's own
 log says that it removed 16 delay buffers, but the first two removed none,
@@ -128,5 +131,5 @@ APB side's core-ready synchronizer.
 Not run
 =======
 
-The eleven repair rounds after round 3, sign-off, flat timing and scan
-shift did not run to their end on this build.
+The ten repair rounds after round 4, sign-off, flat timing and scan shift
+did not run to their end on this build.
