@@ -23,3 +23,17 @@ holds release 1.0's figures, and fails on the moved ones, as before. The
 floorplan check traced the four chains at 882, 882, 882 and 879 flops.
 
 The top's run ``top_recovery6`` reads this run's views.
+
+Sign-off with the figures recorded
+==================================
+
+The lane's sign-off was run again on the same results with ``--record``
+(``signoff run signoff/bd_lane.toml -j 8 --record``, 23 minutes), which
+writes the run's main figures into ``runs/signoff.csv`` in place of release
+1.0's, as the record check asks after a change that moves them::
+
+  SIGNOFF PASS bd_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check gave the items and figures of the first run. The record
+check is not applicable in a run that writes the figures; a run without
+``--record`` compares against them.
