@@ -128,6 +128,53 @@ the rounds (``signoff run signoff/bd_top.toml --only crossings -D
 stage=base``) and passed all 8 items, with the core reset now clearing the
 APB side's core-ready synchronizer.
 
+Clock split trial
+=================
+
+The late ``clk_acc`` sinks were traced to their gates on round 3's
+database. All of them lie below the gates of the two active sets and of
+the staged set, or below two leaf nets of the main ``clk_acc`` tree at the
+east edge of the spine: the tree builder put buffers of the gated trees'
+fourth level near the middle of the spine and let them drive leaf buffers
+600 to 700 um north and south of them. The wires of those hops detour on
+Metal4 and Metal5 through the spine: net ``clknet_4_8_0`` of search space
+1's active set has 5.20 mm of routed wire (Metal4 1.81 mm, Metal5 3.38 mm)
+for pins 1.3 mm apart, and ``clknet_4_15_0`` of the staged set 3.35 mm
+(2,665 ohm in the slow extraction). Its leaves came 1.1 ns after their
+parent. Of the 4,900 ``clk_acc`` sinks, 188 arrive after 5.0 ns.
+
+``flow/bd_top/eco_clock_split.tcl`` was written for this and run as a
+round of its own on round 3's database, outside the round list, with 6
+and then 4 threads beside the repair rounds:
+
+* Split a, with a distance of 400 um, a radius of 200 um and 8 loads a
+  buffer, in a first form that split every clock net, not only the tree
+  builder's: 20 nets, 36 buffers, detailed route and extraction clean (0
+  violations). The latest ``clk_acc`` sink fell from 5.828 to 5.287 ns (the
+  earliest stayed at 4.360 ns) and
+  the nets of the split parents to 1.9 to 2.0 mm of wire, but the new
+  buffers' wires still took 0.44 to 0.63 ns, and the sinks after 5.0 ns
+  grew to 271, since relays on hops that were not slow added a stage.
+  A second alignment round on it set its target at 4.832 ns, from a
+  ``clk_vit`` group that the split of the ``clk_vit`` root net had made
+  late; the session was stopped there, as its result would say nothing of
+  the present form of the script, which splits only the tree builder's
+  nets.
+* Split b, the present form with wide wires (the trunks' rule) on every
+  tree builder's clock net with a load beyond 300 um: 18 nets split and
+  121 nets on wide wires. Detailed routing had 9,625 violations at 80% of
+  its first pass after 15 minutes, and every later round would route the
+  wide nets again from their guides, so it was stopped.
+
+The gated trees' medians all lie within 4.55 to 4.73 ns, and their spread
+comes from inside them, where the alignment does not reach, while the
+alignment delays each gate as a whole (eight delay buffers, 1.04 ns, in
+front of each set's gate) and so the late leaves too. Closing it needs
+either the sets' registers kept closer together at placement, or an
+alignment below the gates that takes the delay from in front of the gate
+to the early branches. Neither fits in this run, and the script stays out
+of ``ECO_ROUNDS``.
+
 Not run
 =======
 
