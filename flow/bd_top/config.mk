@@ -240,12 +240,23 @@ export POST_DETAIL_ROUTE_TCL        = $(TOP_DIR)/post_detail_route.tcl
 # neither routed nor extracted, and the round table (rounds.txt in the eco
 # reports) lists what each round changed. The last four rounds changed
 # nothing in make_signoff5; they stay until a build of this floorplan shows
-# what its rounds change.
-export ECO_ROUNDS              = tree align trim fast slow slow fast slow slow_if slow_if sram hold slow hold
+# what its rounds change. The resizer leaves clock nets alone, and after the
+# fourteenth round of run top_recovery6 one tree builder's net still had 9
+# loads against the limit of 8, since the antenna repair had put a diode
+# on it: a fanout round (eco_clock_fanout.tcl) takes the tree builder's
+# dummy loads off such nets, or buffers their farthest loads. Two bank SRAM
+# outputs also stayed over their capacitance limit, since the SRAM round's
+# buffers had been legalized far along the full tie rows under the SRAM: a
+# round puts a narrower buffer into a gap of those rows next to each such
+# pin (eco_sram_near.tcl). A hold round follows them. The three were
+# appended to the list that the run had used.
+export ECO_ROUNDS              = tree align trim fast slow slow fast slow slow_if slow_if sram hold slow hold fanout sram_near hold
 export ECO_TREE_TCL            = $(TOP_DIR)/eco_clock_tree.tcl
 export ECO_ALIGN_TCL           = $(TOP_DIR)/eco_clock_align.tcl
 export ECO_TRIM_TCL            = $(TOP_DIR)/eco_clock_trim.tcl
 export ECO_SRAM_TCL            = $(TOP_DIR)/eco_sram_outputs.tcl
+export ECO_FANOUT_TCL          = $(TOP_DIR)/eco_clock_fanout.tcl
+export ECO_SRAM_NEAR_TCL       = $(TOP_DIR)/eco_sram_near.tcl
 export ECO_CLOCK_CORNER        = slow
 export ECO_ROUTE_END_ITERATION = 10
 
@@ -259,6 +270,9 @@ export CLOCK_ALIGN_SINKS = 400
 export CLOCK_SINK_SLEW   = 0.16
 export CLOCK_SINK_BUFFER = sg13g2_buf_4
 
+# The Liberty fanout limit, which the fanout round holds on clock nets
+export CLOCK_FANOUT_LIMIT = 8
+
 # A net that kept a detour of several millimetres through the spine's
 # vertical congestion is driven by a strong buffer beside its driver.
 export ECO_DETOUR_BUFFER = sg13g2_buf_8
@@ -266,6 +280,11 @@ export ECO_PIN_BUFFER    = sg13g2_buf_4
 
 # About 90% of the SRAM data outputs' 64 fF limit
 export ECO_SRAM_LOAD_MAX = 0.058
+
+# The buffer for the gaps of an SRAM's tie rows (2.40 um wide; the gaps
+# between tie cells are 3.36 um), within this distance of the pin in um
+export ECO_SRAM_NEAR_BUFFER = sg13g2_buf_2
+export ECO_SRAM_NEAR_ROWS   = 10
 
 # The resizer sizes its repeaters for its own estimate of the wire. On the
 # routed top, sg13g2_buf_1 repeaters whose nets were then routed through
