@@ -108,7 +108,59 @@ foreach clock {clk_acc clk_fe} gate {u_acc_gate u_fe_gate} {
 
 # Each register group behind a clock gate of its own, delayed ahead of the
 # gate's clock pin. The gates of clk_rst make the divided clocks and are
-# not groups.
+# not groups. A group of more than ::clock_align_gate_sinks sinks (0: no
+# limit) is split into the subtrees of at most that many sinks below its
+# gate: once the delay buffers ahead of the gate are taken out, the gate is
+# delayed until its latest subtree meets the target, and each subtree is
+# then delayed on its own, after every gate.
+# The tree builder spread the gated trees of the active and staged sets,
+# whose registers lie along 2 mm of the spine, so that one subtree of the
+# search space 1 active set arrived 1.05 ns after the rest of its gate's
+# tree, and a delay ahead of the gate made that subtree later still (run
+# top_recovery6).
+set gate_limit [expr {[info exists ::clock_align_gate_sinks] ? $::clock_align_gate_sinks : 0}]
+set subtree_groups {}
+
+# The delay buffers straight ahead of a clock pin
+proc gate_delay_chain {pin} {
+  set chain {}
+  set net [get_nets -quiet -of_objects $pin]
+  while {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^clock_(align|delay)_} [get_full_name $cell]]} {
+      break
+    }
+    lappend chain $cell
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return $chain
+}
+
+# Each buffer's loads go onto its input net, and the buffer and its output
+# net are removed.
+proc remove_chain {chain} {
+  foreach cell $chain {
+    set inst    [sta::sta_to_db_inst $cell]
+    set in_net  [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    set moved {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend moved $iterm
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    odb::dbNet_destroy $out_net
+  }
+}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
   if {[string match u_clk_rst* [get_full_name $cell]]} {
     continue
@@ -120,8 +172,47 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
   }
   set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
   set sinks  [clock_sinks $output]
-  if {[llength $sinks] > 0} {
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  if {$gate_limit == 0 || [llength $sinks] <= $gate_limit} {
     lappend groups [list "[lindex $clocks 0]_[get_full_name $cell]" $sinks 0.0 $pin]
+    continue
+  }
+  if {![info exists ::clock_align_mode] || $::clock_align_mode ne "trim"} {
+    set chain [gate_delay_chain $pin]
+    remove_chain $chain
+    utl::info FLW 198 "Gate [get_full_name $cell]: [llength $sinks] sinks, aligned below it; [llength $chain] delay buffers ahead of it removed."
+  }
+  # Registers on the gate's own output net form a group of their own.
+  set direct {}
+  foreach load [get_pins -quiet -of_objects $output -filter "direction == input"] {
+    set load_cell [get_cells -of_objects $load]
+    if {![clock_passes $load_cell] && ![clock_gate_cell $load_cell]} {
+      lappend direct $load
+    }
+  }
+  set subtrees [clock_subtrees $output $gate_limit]
+  if {[llength $direct] > 0} {
+    lappend subtrees [list $direct $direct]
+  }
+  # The gate is delayed until its latest subtree meets the target, and
+  # then each subtree on its own.
+  set latest {}
+  set latest_arrival -1e9
+  foreach subtree $subtrees {
+    lassign $subtree root subtree_sinks
+    set arrival [median_arrival $subtree_sinks 0.0]
+    if {$arrival > $latest_arrival} {
+      set latest_arrival $arrival
+      set latest $subtree_sinks
+    }
+  }
+  lappend groups [list "[lindex $clocks 0]_[get_full_name $cell]" $latest 0.0 $pin]
+  foreach subtree $subtrees {
+    lassign $subtree root subtree_sinks
+    set tag [expr {$root eq $direct ? "[get_full_name $cell]_direct" : [get_full_name [get_cells -of_objects $root]]}]
+    lappend subtree_groups [list "[lindex $clocks 0]_$tag" $subtree_sinks 0.0 $root]
   }
 }
 
@@ -205,7 +296,7 @@ if {[info exists ::clock_align_mode] && $::clock_align_mode eq "trim"} {
   set target [$property getValue]
   utl::info FLW 156 "Clock arrival target [format %.3f $target] ns, as aligned."
   set trimmed 0
-  foreach group $groups {
+  foreach group [concat $groups $subtree_groups] {
     lassign $group tag pins offset loads
     incr trimmed [trim_group $tag $pins $offset $target $loads]
   }
@@ -230,7 +321,7 @@ if {[info exists ::clock_align_mode] && $::clock_align_mode eq "trim"} {
 # ============================================================================
 
 set target 0.0
-foreach group $groups {
+foreach group [concat $groups $subtree_groups] {
   lassign $group tag pins offset roots
   set arrival [median_arrival $pins $offset]
   utl::info FLW 153 "Group $tag: [llength $pins] sinks, arrival [format %.3f $arrival] ns."
@@ -244,7 +335,7 @@ if {$property eq "NULL"} {
   $property setValue $target
 }
 
-foreach group $groups {
+foreach group [concat $groups $subtree_groups] {
   lassign $group tag pins offset loads
   delay_group $tag $pins $offset $target $loads $::clock_align_prefix
 }

@@ -262,7 +262,14 @@ export ECO_ROUTE_END_ITERATION = 10
 
 # clk_acc subtrees of about 300 sinks kept within 0.2 ns inside each after
 # routing, while the quarters of the tree differed by 0.55 ns (top_pass5).
-export CLOCK_ALIGN_SINKS = 400
+# On the floorplan of release 1.1 one leaf of a 274-sink subtree came 0.4 ns
+# after the subtree's median, and the gated trees of the active and staged
+# sets spread over 1.05 ns below their gates: subtrees of at most 100 sinks
+# and gated groups aligned below the gate in subtrees of at most 64 sinks
+# took clk_acc from 1.221 to 0.530 ns of skew after the trim round, flat at
+# the slow corner (trials of run top_recovery7).
+export CLOCK_ALIGN_SINKS      = 100
+export CLOCK_ALIGN_GATE_SINKS = 64
 
 # A register on a long upper-level clock net had 0.25 ns of clock slew at
 # the slow corner (226 ps at the typical corner against 150 ps), and gets a

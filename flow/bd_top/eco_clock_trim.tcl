@@ -85,21 +85,7 @@ proc trim_group {tag pins offset target loads} {
     if {$excess - $gained <= $::env(CLOCK_BALANCE_TOLERANCE) || $gained + $delay > $excess} {
       continue
     }
-    set inst   [sta::sta_to_db_inst $cell]
-    set in_net [[$inst findITerm A] getNet]
-    set out_net [[$inst findITerm X] getNet]
-    set moved {}
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        lappend moved $iterm
-      }
-    }
-    odb::dbInst_destroy $inst
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $in_net
-    }
-    odb::dbNet_destroy $out_net
+    remove_chain [list $cell]
     set gained [expr {$gained + $delay}]
     incr removed
   }
@@ -107,7 +93,8 @@ proc trim_group {tag pins offset target loads} {
   return $removed
 }
 
-set ::clock_align_prefix clock_align
-set ::clock_align_sinks  $::env(CLOCK_ALIGN_SINKS)
-set ::clock_align_mode   trim
+set ::clock_align_prefix     clock_align
+set ::clock_align_sinks      $::env(CLOCK_ALIGN_SINKS)
+set ::clock_align_gate_sinks $::env(CLOCK_ALIGN_GATE_SINKS)
+set ::clock_align_mode       trim
 source $::env(CLOCK_ALIGN_TCL)
