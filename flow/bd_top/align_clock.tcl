@@ -112,7 +112,7 @@ foreach clock {clk_acc clk_fe} gate {u_acc_gate u_fe_gate} {
 # limit) is split into the subtrees of at most that many sinks below its
 # gate: once the delay buffers ahead of the gate are taken out, the gate is
 # delayed until its latest subtree meets the target, and each subtree is
-# then delayed on its own, after every gate.
+# then delayed on its own, after every gate (trimmed in the same order).
 # The tree builder spread the gated trees of the active and staged sets,
 # whose registers lie along 2 mm of the spine, so that one subtree of the
 # search space 1 active set arrived 1.05 ns after the rest of its gate's
@@ -197,9 +197,16 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
     lappend subtrees [list $direct $direct]
   }
   # The gate is delayed until its latest subtree meets the target, and
-  # then each subtree on its own.
+  # then each subtree on its own. A trim takes from ahead of the gate only
+  # what its earliest subtree is late, the excess that all its subtrees
+  # share, and the rest from each subtree's own buffers: trimmed by its
+  # latest subtree, the gate took its earliest subtree 0.14 ns further
+  # ahead of the target, and clk_acc's skew from 0.530 to 0.674 ns
+  # (run top_recovery7).
   set latest {}
+  set earliest {}
   set latest_arrival -1e9
+  set earliest_arrival 1e9
   foreach subtree $subtrees {
     lassign $subtree root subtree_sinks
     set arrival [median_arrival $subtree_sinks 0.0]
@@ -207,8 +214,13 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
       set latest_arrival $arrival
       set latest $subtree_sinks
     }
+    if {$arrival < $earliest_arrival} {
+      set earliest_arrival $arrival
+      set earliest $subtree_sinks
+    }
   }
-  lappend groups [list "[lindex $clocks 0]_[get_full_name $cell]" $latest 0.0 $pin]
+  set measured [expr {[info exists ::clock_align_mode] && $::clock_align_mode eq "trim" ? $earliest : $latest}]
+  lappend groups [list "[lindex $clocks 0]_[get_full_name $cell]" $measured 0.0 $pin]
   foreach subtree $subtrees {
     lassign $subtree root subtree_sinks
     set tag [expr {$root eq $direct ? "[get_full_name $cell]_direct" : [get_full_name [get_cells -of_objects $root]]}]
