@@ -70,4 +70,8 @@ Run                      Level    Stage reached  WNS     TNS     Hold    Overflo
 ``top_recovery6`` (a)    bd_top   global route   -1.13   -13.95  -10.62  0         n/a     n/a      flow
 ``top_recovery6`` (b)    bd_top   detail route   -0.51   -1.48   -3.82   0         0       n/a      flow
 ``top_recovery6`` (r3)   bd_top   repair rounds  +0.226  n/a     -0.589  0         n/a     n/a      flow
+``lane_recovery3``       bd_lane  GDS            +0.292  0.00    +0.093  0         0       494,272  sign-off
+``top_recovery7`` (a)    bd_top   global route   -0.59   -6.60   -3.29   0         n/a     n/a      flow
+``top_recovery7`` (r12)  bd_top   repair rounds  +0.183  n/a     +0.080  0         n/a     n/a      flow
+``top_recovery7``        bd_top   repair rounds  +0.103  0.00    +0.036  0         0       853,730  sign-off
 =======================  =======  =============  ======  ======  ======  ========  ======  =======  ========
