@@ -567,11 +567,11 @@ so the alignment and the clock report measure through the gates. With the
 gates on leaves the registers of ``clk_acc`` spread over 1.48 ns, and with
 the branches the group medians came within 0.18 ns of each other (run
 ``top_recovery1``). Release 1.0 left 0.49 ns of the 5.1 ns insertion limit
-and 0.15 ns of the 0.7 ns skew limit in ``make_signoff6``. The lanes' rise
-takes most of that insertion margin, so the target of the alignment is the
-item to close in the routed build. The gates of ``pclk`` stay on the leaves
-of its tree, where their registers arrived 0.58 ns apart from the rest of
-``pclk`` in the same run.
+and 0.15 ns of the 0.7 ns skew limit in ``make_signoff6``. At the goal's
+outline the gated trees of the configuration sets spread over 1.05 ns below
+their gates, and they are aligned below the gates (section 9). The gates
+of ``pclk`` stay on the leaves of its tree, where their registers arrived
+0.58 ns apart from the rest of ``pclk`` in ``make_signoff6``.
 
 Latch arrays for the candidate tables and the DCI FIFO are not used. With
 the rows cut to the target, fewer cells only make more of the spine
@@ -649,9 +649,20 @@ drove 340 fF at 1.1 ns of slew, so the gates were clocked 2.7 ns after the
 pin. Each gate also drives a buffer beside it in place of its long output
 wire. Second, every group is measured again on the extracted wires and
 aligned with delay buffers, with the ``clk_acc`` and ``clk_fe`` trees split
-into subtrees of at most 400 sinks. After routing, one quarter of the
+into subtrees of at most 100 sinks. After routing, one quarter of the
 ``clk_acc`` tree had come out 0.55 ns later than the other three, while each
-subtree of about 300 sinks stayed within 0.2 ns (run ``top_pass5``).
+subtree of about 300 sinks stayed within 0.2 ns (run ``top_pass5``); at the
+goal's outline one leaf of a 274-sink subtree came 0.4 ns after the
+subtree's median (run ``top_recovery7``). A register group behind a clock
+gate of more than 64 sinks is aligned below its gate: the delay buffers
+ahead of the gate are taken out, the gate is delayed until its latest
+subtree of at most 64 sinks meets the target, and each subtree is then
+delayed on its own. The registers of the active and staged configuration
+sets lie along 2 mm of the spine, and the tree builder's subtrees below
+their gates arrived up to 1.05 ns apart; aligned as one group at the gate,
+their late subtrees set ``clk_acc``'s skew at 1.22 to 1.47 ns and its
+insertion delay at 5.57 to 5.83 ns (runs ``top_recovery6`` and
+``top_recovery7``).
 
 The APB's 59 register group gates (the pending configuration copies) are
 left where the tree builder hangs them, on leaves of the ``pclk`` tree, and
@@ -676,7 +687,9 @@ wrong. The alignment keeps its target in the database; once its buffers
 are routed and extracted, every group later than the target by more than
 the tolerance loses the delay buffers that take the most delay (each read
 from its input to the next stage's input on the extracted wires) until the
-excess is covered, and nothing is added. At the goal's outline one
+excess is covered, and nothing is added. A gate whose group is aligned
+below it loses from ahead of the gate only what its earliest subtree is
+late, and each subtree the rest from its own buffers. At the goal's outline one
 register group's chain of eleven ``sg13g2_buf_4`` was legalized into two
 row bands 110 um apart beside the crowded spine, its nets between
 neighbours 145 um apart were routed at 390 to 826 um, and the group
@@ -710,7 +723,11 @@ hand-off database of run ``top_pass7`` measured 0.518 ns within a domain,
 0.376 ns at crossing registers and 4.671 ns of insertion delay, flat at
 the slow corner. Read against the hand-off constraints and the platform's
 Liberty views, which sign-off reads, the same database gives 0.515 ns,
-0.358 ns and 4.625 ns.
+0.358 ns and 4.625 ns. At the goal's outline, with the configuration sets' gated
+trees aligned below their gates, the hand-off database of run
+``top_recovery7`` measured 0.676 ns within a domain (``clk_vit``;
+``clk_acc`` 0.605 ns), 0.413 ns at crossing registers and 4.957 ns of
+insertion delay, flat at the slow corner with sign-off's parasitics.
 
 The bank SRAM clock pins are sinks of the ``clk_acc`` tree beside the bank
 registers and arrive within their spread, as listed below for the hand-off
@@ -747,7 +764,7 @@ before the power grid is built, and chains are stitched by location after
 global placement. A synchronizer's first stage is always followed on its
 chain by its own second stage, so that no chain ends on a first stage. The
 chains are listed below, with the lengths that the floorplan check traced in
-the placed databases of runs ``lane_recovery2`` and ``top_recovery6``.
+the placed databases of runs ``lane_recovery3`` and ``top_recovery7``.
 
 =============  ======  ===========================  ===========================
 Level          Chains  Flops per chain              Ports

@@ -144,7 +144,9 @@ Rounds with the alignment below the gates
 
 ``make -f flow/flow.mk top-eco FLOW_CORES=14`` on the sources of commit
 ``d500769`` reused round 1 by its key and ran the other sixteen rounds of
-the list, then the hand-off's report and GDS (80 minutes, with a CI run of the head
+the list (the base stages had run on ``8cbe23d``; the tree step also reads
+``align_clock.tcl``, but sets no gate limit, and the two commits change
+nothing there), then the hand-off's report and GDS (80 minutes, with a CI run of the head
 beside it for 17 of them). The round table (``rounds.txt`` in the variant's
 reports; setup and hold at the round's corner, as the round and its
 extraction read them)::
@@ -213,3 +215,33 @@ Throughput goal                 11,716 clk_vit cycles (limit 13,824)
 Cells after synthesis           30,182
 Cell area, wire                 853,730 um2, 4.87 m
 ==============================  ============================================
+
+Flat timing
+===========
+
+``make handoff-sdc`` and ``make flat-timing`` then read both sign-off
+runs' netlists and parasitics (the lane's from ``lane_recovery3``) and
+passed all nine checks (5 minutes)::
+
+  FLAT func slow setup 0.1292 hold 0.1488 tns 0.0000 0.0000 unannotated 0 PASS
+  CLOCKS func slow insertion 4.957 skew 0.676 crossing 0.413 sinks 19884 PASS
+  FLAT func typ setup 1.5701 hold 0.1246 tns 0.0000 0.0000 unannotated 0 PASS
+  CLOCKS func typ insertion 3.216 skew 0.529 crossing 0.316 sinks 19884 PASS
+  FLAT func fast setup 2.1863 hold 0.0772 tns 0.0000 0.0000 unannotated 0 PASS
+  CLOCKS func fast insertion 2.302 skew 0.454 crossing 0.282 sinks 19884 PASS
+  FLAT shift slow setup 13.2016 hold 0.0975 tns 0.0000 0.0000 unannotated 0 PASS
+  FLAT shift typ setup 16.8747 hold 0.0997 tns 0.0000 0.0000 unannotated 0 PASS
+  FLAT shift fast setup 18.9588 hold 0.0473 tns 0.0000 0.0000 unannotated 0 PASS
+
+At the slow corner::
+
+  clk_vit   14112    4.281    4.957    0.676  PASS  latest u_clk_rst.phase_q[1]
+  clk_acc    4900    4.185    4.789    0.605  PASS
+  clk_fe      166    4.411    4.695    0.284  PASS
+  pclk        706    4.196    4.437    0.241  PASS
+
+With sign-off's parasitics ``clk_acc`` spreads 0.08 ns wider than on the
+flow's extraction after round 3 (0.530 ns), and the widest domain is now
+``clk_vit``, whose latest sink, the phase counter's ``phase_q[1]``, also
+sets the insertion delay: 0.024 ns and 0.143 ns are left of the skew and
+insertion limits.

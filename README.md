@@ -8,107 +8,79 @@ decode lanes (`bd_lane`), each with a tail-biting Viterbi decoder, a 256x64
 survivor SRAM and a CRC check against four RNTIs. Matching DCIs leave on an
 AXI4-Stream port, and the configuration sits behind APB3.
 
-![bd_top after the clock and repair rounds (run make_signoff6): the bank column in the west with its channels, the spine, and the lane quad in the east with the survivor SRAMs along the channel between its rows; power straps and pins on TopMetal1 and TopMetal2 hidden](runs/make_signoff6.png)
+![bd_top after the clock and repair rounds (run top_recovery7): the bank column in the west with its channels, the spine, and the lane quad in the east with the survivor SRAMs along the channel between its rows; straps and pins on TopMetal1 and TopMetal2 and the placement boundary hidden](runs/top_recovery7.png)
 
-The design is **not signed off**: the top's die is over its locked goal.
-`make signoff` ran end to end from a clean checkout of commit `0430ba8`, the
-release commit (run `make_signoff6`, 6 hours 16 minutes with 14 threads a
-flow), and rebuilt both levels to GDS, the top's thirteen repair rounds
-included. The lane passed its sign-off (`SIGNOFF PASS`). The top's verdict
-was `SIGNOFF OPEN`, with 30 checks passed and only the die-area goal open:
-setup +0.182 ns and hold +0.051 ns over both modes and every corner, DRC
-and LVS clean, no pin over a slew, capacitance or fanout limit, and all 24
-gate-level runs passed. Flat timing with the four lanes passed all nine of
-its checks (insertion 4.612 ns, skew 0.550 ns within a domain and 0.370 ns
-at crossings). Every own check passed except the top's utilization, which
-is listed. Every figure equals that of the run before it (`make_signoff5`,
-commit `ff7323a`, the same design and flow files). Open, each in
-`signoff/pending` with its figure and cause:
+The head is release 1.1's design: the area recovery with the three port
+repairs. **Both levels pass their sign-off** (`SIGNOFF PASS`): the lane with
+30 checks (run `lane_recovery3`) and the top with 30 checks (run
+`top_recovery7`), on the sources of commit `d500769`. They were built to
+GDS from an empty build folder with the flow's make targets, stage by stage
+in one build folder (the lane, then the top to its routed database, then
+its repair rounds, then each sign-off run), not by one `make signoff` from
+a clean checkout, which has not been run on the head. Flat timing of the top with its four lanes
+(`make flat-timing`, on both sign-off runs' netlists and parasitics)
+passed all nine of its checks: insertion 4.957 ns, skew within a domain
+0.676 ns (`clk_vit`; `clk_acc` 0.605 ns) and 0.413 ns at crossings, flat at
+the slow corner.
 
-- the die is 7.98 mm2 against the locked goal of 7.1 mm2, and the top's
-  utilization 29.6% against 50%. Three attempts at the goal's outline
-  missed at global route or placement (run `top_outline`): the spine lacks
-  vertical tracks for the crossbar's bank buses and rows for the
-  configuration copies and DCI FIFO in flip-flops.
+The port repairs (commit `16aa60b`): a commit made after the port took a
+take point beat is no longer taken at that take point, no APB access
+completes on a later `pclk` edge of a core reset of any width, and the adds
+of a later subframe wait, as a first subframe's writes do, while their word
+lies in a queued candidate's range. The port testbench
+`tests/bench/bd_top_port_tb.sv` fails on each defect before the repair and
+passes after it (`tb/README.rst`, section 9). The area recovery: the
+crossbar is a chain of selects beside the banks, register groups that one
+enable serves are clocked through clock gates instead of a multiplexer on
+every bit, the divided domains release their resets through registers of
+their own clocks, the lane is 979.20 x 953.82 um and the top's die is the
+goal's outline, 3368.64 x 2105.46 um (7.09 mm2), with rows only where the
+top's cells belong. The budget is in section 7.3 of the specification.
 
-The table below and the picture are from release 1.0. Since then the
-top's RTL has had three defects at its ports repaired (commit `16aa60b`): a
-commit made after the port took a take point beat is no longer taken at that
-take point, no APB access completes on a later `pclk` edge of a core reset
-of any width, and the adds of a later subframe wait, as a first subframe's
-writes do, while their word lies in a queued candidate's range. The port
-testbench `tests/bench/bd_top_port_tb.sv` fails on each defect before the
-repair and passes after it (`tb/README.rst`, section 9). The design has
-also been reworked for area (release 1.1, in progress, not yet run
-through `make signoff`): the crossbar is a chain of selects beside the
-banks, register groups that one enable serves are clocked through clock
-gates instead of a multiplexer on every bit, the divided domains release
-their resets through registers of their own clocks, the lane is 979.20 x
-953.82 um and the top's die is the goal's outline, 3368.64 x 2105.46 um
-(7.09 mm2), with rows only where the top's cells belong. The budget is in
-section 7.3 of the specification. What the head has shown so far:
-
-| Item | Release 1.0 | Head | Run |
+| Item | Release 1.0 (`make_signoff6`) | Head | Run |
 |---|---|---|---|
-| Lane die | 1037.76 x 953.82 um | 979.20 x 953.82 um | `lane_recovery1` |
-| Lane sign-off | `SIGNOFF PASS` | 29 checks pass; record fails on moved figures (the same figures again in `top_recovery4`) | `lane_recovery1` |
-| Lane power | 48.9 mW | 36.1 mW | `lane_recovery1` |
-| Lane setup, hold | +0.215, +0.031 ns | +0.292, +0.093 ns | `lane_recovery1` |
-| Lane insertion delay (view) | 1.06 ns | 1.51 ns | `lane_recovery1` |
-| Top die | 7.98 mm2 | 7.09 mm2 (goal 7.1) | `top_recovery1` |
-| Top utilization | 29.6% | 50.2% (placement) | `top_recovery2` |
-| Top global route | 0 overflow, 5.89 m of wire | 0 overflow, 5.77 m of wire (Metal2 and Metal3 derated less) | `top_recovery4` |
-| Top setup, hold after the tree | +0.182, +0.051 ns (sign-off) | +0.17, +0.07 ns (placement parasitics) | `top_recovery4` |
-| Top setup after global route and repair | n/a | +0.20 ns (global-route parasitics) | `top_recovery4` |
-| Top detailed route | 0 violations | 0 violations, antennas clean, before the repair rounds | `top_recovery4` |
-| Top setup on routed wires before the rounds | n/a | -1.72 ns at the slow corner (scheduler) with the platform's wire RC; first slow round -0.19 ns | `top_recovery4` |
-| Top wire estimates | platform's per-layer RC | fitted to the top's extraction: Metal5 0.192 fF/um against the platform's 0.086 | `top_recovery5` |
-| Top global route with fitted RC | n/a | 0 overflow, 5.97 m; setup +0.03 ns after the repair loop on global routes | `top_recovery5` |
-| Top setup on routed wires before the rounds, fitted RC | n/a | -0.23 ns at the slow corner; 10 pins over a limit after the first round (82 before) | `top_recovery5` |
-| Skew within `clk_acc` after the clock rounds (flat, flow's extraction) | 0.550 ns (sign-off parasitics) | 1.520 ns after the alignment round; 0.763 ns after two trim rounds (limit 0.7) | `top_recovery5` |
-| Skew within `pclk` (flat, flow's extraction) | within limit | 1.42 ns: the APB's gates hang on pclk leaves; feeding them from the root left 11 and 26 global-route overflows (open) | `top_recovery5` |
-| Lane rebuilt on an empty build folder | n/a | the same figures and verdict as `lane_recovery1` | `lane_recovery2` |
-| Top utilization with the port repairs | 29.6% | 50.1% of the rows after placement, 54.8% with repair and tree cells | `top_recovery6` |
-| Skew after the clock rounds with the port repairs (flat, flow's extraction) | 0.550 ns (`clk_acc`) | `pclk` 0.281 ns, `clk_vit` 0.373 ns, `clk_fe` 0.216 ns; `clk_acc` 1.473 ns and insertion 5.828 ns below the active set's gate (open) | `top_recovery6` |
-| Top global route with the port repairs | n/a | 0 overflow after 24 of 30 overflow iterations; a clock net on 9.2 mm of guides (hold -10.6 ns) until clock nets were kept to Metal4 and Metal5, then setup -0.51 ns after the repairs | `top_recovery6` |
-
-Release 1.0's RTL was frozen at commit `d98f97b`, which registers each
-lane's `lane_idle` in the scheduler, the one change that the top's first
-pass (run `top_pass2`) called for. Three later commits (`5a6e3e8`,
-`a321b72`, `ef26ed8`) change only simulation assertions, which synthesis
-drops. Its die is 3574.08 x 2233.98 um (7.98 mm2, 1.600:1), with bank
-channels of 110.04 um. Hand-off views and the chip team's datasheet are
-described in `doc/integration.rst`, for release 1.0's database.
+| Lane die | 1037.76 x 953.82 um | 979.20 x 953.82 um | `lane_recovery3` |
+| Lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks, every figure equal to the one recorded | `lane_recovery3` |
+| Lane setup, hold (sign-off) | +0.215, +0.031 ns | +0.292, +0.093 ns | `lane_recovery3` |
+| Lane power | 48.9 mW | 36.1 mW | `lane_recovery3` |
+| Top die | 3574.08 x 2233.98 um, 7.98 mm2 | 3368.64 x 2105.46 um, 7.09 mm2 (goal 7.1) | `top_recovery7` |
+| Top utilization | 29.6% of the rows | 50.1% after placement, 54.8% with repair and tree cells | `top_recovery7` |
+| Top global route | 0 overflow, 5.89 m | 0 overflow, 5.77 m, clock nets on Metal4 and Metal5 | `top_recovery7` |
+| Top detailed route | 0 violations | 0 violations, 4.80 m, 147 antenna diodes | `top_recovery7` |
+| Top sign-off | `SIGNOFF OPEN`, die-area goal open | `SIGNOFF PASS`, 30 checks | `top_recovery7` |
+| Top setup, hold (sign-off) | +0.182, +0.051 ns | +0.103, +0.036 ns | `top_recovery7` |
+| Top power (sign-off, top bench) | 245.6 mW | 173.4 mW | `top_recovery7` |
+| `clk_acc` after the clock rounds | 0.550 ns of skew (flat, sign-off parasitics) | 0.605 ns of skew flat on the hand-off database with sign-off's parasitics; 0.530 ns after the trim round on the flow's extraction, aligned below its gates, against 1.221 ns with each gated group aligned at its gate | `top_recovery7` |
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-`make signoff` figure, with the run that measured it (records in `runs/`)
-and the commit whose sources the run used. Every row is release 1.0's.
+The table gives each target of the specification against the head's
+figure, with the run that measured it (records in `runs/`). Both runs used
+the sources of commit `d500769`; the run records name the commands.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, lane | 7.234 ns, slow corner, 5% OCV | setup slack +0.215 ns, hold +0.031 ns (sign-off) | `make_signoff6`, 0430ba8 |
-| Clock, top, setup | 7.234 ns, slow corner, 5% OCV | +0.182 ns, a recovery path of the core reset; data paths +0.434 ns (sign-off, every mode and corner) | `make_signoff6`, 0430ba8 |
-| Clock, top, hold | 0 ns, every corner | +0.051 ns, mode `shift`, fast corner; mode `func` +0.081 ns (sign-off) | `make_signoff6`, 0430ba8 |
-| Global route, top | no overflow | 0 overflow, 5.89 m of wire | `make_signoff6`, 0430ba8 |
-| Detailed route, top | no violation | 0 violations in every repair round; sign-off routing and antenna clean | `make_signoff6`, 0430ba8 |
-| DRC, top | no marker | 0 markers on the hand-off GDS (`eco`); the stricter antenna deck 0 markers | `make_signoff6`, 0430ba8 |
-| Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over; worst capacitance 296 fF of 300 at the slow corner | `make_signoff6`, 0430ba8 |
-| Throughput, 48 aggregation-24 decodes | 13,824 clk_vit cycles | 11,716 cycles (sign-off goal) | `make_signoff6`, 0430ba8 |
-| Lane utilization | 52% | 52.0% of the rows (floorplan check) | `make_signoff6`, 0430ba8 |
-| Top utilization | 50% | 29.6% of the rows, 32.5% with repair and tree cells (open) | `make_signoff6`, 0430ba8 |
-| Outline | 1.6:1, at most 7.1 mm2 | 3574.08 x 2233.98 um, 7.98 mm2 (1.5999:1), over the goal (open) | `make_signoff6`, 0430ba8 |
-| Channels between lanes | at most 30 um | 20.16 um | `make_signoff6`, 0430ba8 |
-| Insertion delay | 5.1 ns | 4.612 ns flat, slow corner | `make_signoff6`, 0430ba8 |
-| Skew in a domain | 0.7 ns | 0.550 ns flat (`clk_acc`), slow corner | `make_signoff6`, 0430ba8 |
-| Skew at crossings | 0.8 ns | 0.370 ns flat, slow corner | `make_signoff6`, 0430ba8 |
-| Flat timing | no negative slack | setup +0.182 ns (func, slow); hold +0.035 ns (fast, both modes) | `make_signoff6`, 0430ba8 |
-| Static IR drop | 1.5% per level | top 0.126%, lane 0.135% (sign-off) | `make_signoff6`, 0430ba8 |
-| Power | none | top 245.6 mW on the top bench workload (sign-off); lane 48.9 mW on its own bench | `make_signoff6`, 0430ba8 |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | `make_signoff6`, 0430ba8 |
-| Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `make_signoff6`, 0430ba8 |
-| Mutants, lane | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | `make_signoff6`, 0430ba8 |
+| Clock, lane | 7.234 ns, slow corner, 5% OCV | setup slack +0.292 ns, hold +0.093 ns (sign-off) | `lane_recovery3` |
+| Clock, top, setup | 7.234 ns, slow corner, 5% OCV | +0.103 ns, `div_sync` to the phase counter (sign-off, every mode and corner) | `top_recovery7` |
+| Clock, top, hold | 0 ns, every corner | +0.036 ns, mode `shift`, fast corner; mode `func` +0.067 ns (sign-off) | `top_recovery7` |
+| Global route, top | no overflow | 0 overflow, 5.77 m of wire | `top_recovery7` |
+| Detailed route, top | no violation | 0 violations after routing and in every repair round; sign-off routing and antenna checks pass | `top_recovery7` |
+| DRC, top | no marker | 0 markers of the kit's deck on the hand-off GDS (`eco`) | `top_recovery7` |
+| Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over; worst capacitance 56.35 fF of 64 at an SRAM output, slow corner | `top_recovery7` |
+| Throughput, 48 aggregation-24 decodes | 13,824 clk_vit cycles | 11,716 cycles (sign-off goal) | `top_recovery7` |
+| Lane utilization | 52% | 52.0% of the rows (floorplan check) | `lane_recovery3` |
+| Top utilization | 50% | 50.1% of the rows after placement, 54.8% with repair and tree cells (floorplan check) | `top_recovery7` |
+| Outline | 1.6:1, at most 7.1 mm2 | 3368.64 x 2105.46 um, 7.09 mm2 (1.6000:1) | `top_recovery7` |
+| Channels between lanes | at most 30 um | 20.16 um (floorplan check) | `top_recovery7` |
+| Insertion delay | 5.1 ns | 4.957 ns flat, slow corner (`u_clk_rst.phase_q[1]`) | `top_recovery7` |
+| Skew in a domain | 0.7 ns | 0.676 ns flat (`clk_vit`), slow corner; `clk_acc` 0.605 ns, `clk_fe` 0.284 ns, `pclk` 0.241 ns | `top_recovery7` |
+| Skew at crossings | 0.8 ns | 0.413 ns flat, slow corner | `top_recovery7` |
+| Flat timing | no negative slack | setup +0.129 ns (func, slow); hold +0.047 ns (shift, fast), +0.077 ns (func, fast) | `top_recovery7` |
+| Static IR drop | 1.5% per level | top 0.166%, lane 0.097% (sign-off) | `top_recovery7`, `lane_recovery3` |
+| Power | none | top 173.4 mW on the top bench workload, each lane counted at 36.1 mW (sign-off) | `top_recovery7` |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | `top_recovery7`, `lane_recovery3` |
+| Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | `top_recovery7` |
+| Mutants, lane | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | `lane_recovery3` |
 
 ## Release 1.0
 
@@ -125,9 +97,18 @@ their check included, from a clean checkout of that commit. The commits
 after it up to `80050c8` change only records and documents, and the area
 recovery follows them.
 
+Release 1.0's RTL was frozen at commit `d98f97b`, which registers each
+lane's `lane_idle` in the scheduler, the one change that the top's first
+pass (run `top_pass2`) called for. Three later commits (`5a6e3e8`,
+`a321b72`, `ef26ed8`) change only simulation assertions, which synthesis
+drops. Its die is 3574.08 x 2233.98 um (7.98 mm2, 1.600:1), with bank
+channels of 110.04 um. Hand-off views and the chip team's datasheet are
+described in `doc/integration.rst`, for release 1.0's database.
+
 Version 1.0 is not signed off. In that run the lane gave `SIGNOFF PASS` and
-the top `SIGNOFF OPEN`, with the die-area goal open. The die-area goal and
-the top's utilization stand open with the figures and cause given above.
+the top `SIGNOFF OPEN`, with the die-area goal open: its die is 3574.08 x
+2233.98 um (7.98 mm2) against the goal of 7.1 mm2, and the top's
+utilization 29.6% against 50%.
 Its RTL has the three port defects that the head repairs (the take point,
 the APB hold in core reset and the adds into a queued candidate's words).
 
@@ -139,23 +120,19 @@ on its results alone.
 
 ## Release 1.1
 
-Release 1.1, the area recovery with the port repairs, is not made yet. Its
-RTL, floorplan and clock scripts are on the head, and the lane has been
-built to GDS and run through sign-off with them twice, with equal figures
-(runs `lane_recovery1` and `lane_recovery2`). The top has been globally
-routed at the goal's outline without overflow and detailed routed (runs
-`top_recovery4` to `top_recovery6`). Its wire estimates are fitted to its
-own extraction, a trim round after the clock alignment takes out delay
-buffers that routing made late, `pclk` is aligned within itself, and clock
-nets are globally routed on Metal4 and Metal5 only. Not yet run on the
-head: the repair rounds after the clock rounds and their round table, both
-sign-off runs with the figures written again into `runs/signoff.csv`, flat
-timing, scan shift and the hand-off views, all from one clean `make
-signoff`. The `pclk` skew is within its limit once `pclk` is aligned
-within itself (0.281 ns in `top_recovery6`). The `clk_acc` skew and
-insertion (1.473 and 5.828 ns after the clock rounds of `top_recovery6`,
-below the gate of an active set whose registers spread over the spine)
-stay open.
+Release 1.1, the area recovery with the port repairs, is the head's
+design; no release commit has been made for it. Its RTL, floorplan, clock
+and repair scripts are on the head, and both levels have passed their
+sign-off on them (runs `lane_recovery3` and `top_recovery7`). Not run on
+the head: one `make signoff` from a clean checkout. The top's repair rounds
+end with a hold round at the fast corner, after which the slow corner was
+read by the sign-off run only (+0.103 ns).
+
+Scripts that the head's rounds do not run stay in the tree:
+`flow/bd_top/eco_clock_split.tcl`, a round that buffers far load clusters
+of clock nets, was tried on run `top_recovery6` at commit `470337c` and is
+not in `ECO_ROUNDS`; the alignment below the gates (commit `4dda953`)
+replaced it.
 
 ## Layout of the repository
 
