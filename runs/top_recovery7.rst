@@ -245,3 +245,24 @@ flow's extraction after round 3 (0.530 ns), and the widest domain is now
 ``clk_vit``, whose latest sink, the phase counter's ``phase_q[1]``, also
 sets the insertion delay: 0.024 ns and 0.143 ns are left of the skew and
 insertion limits.
+
+Hand-off views and own checks
+=============================
+
+``make handoff`` wrote the views of both levels into ``build/handoff/``
+from these results (4 minutes), and ``make handoff-check`` passed all four
+of its items: the abstract LEF against the routed database, and the top's
+timing model at each corner against flat timing. The other own checks ran
+on this build's placed databases before the rounds: the floorplan check and
+``make scan-shift-top`` (section Floorplan and scan), and the lane's in run
+``lane_recovery3``. ``make self-tests`` (the four-state check, 16 items,
+and its negative test, 2 items) passed on the head's RTL. The integration
+notes were not brought up to these views: their figures stay release
+1.0's.
+
+Not run
+=======
+
+One ``make signoff`` from a clean checkout of the head, which would build
+both levels and run every check in one command, was not run. The slow
+corner was not read by the flow after round 17, only by sign-off.

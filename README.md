@@ -126,7 +126,9 @@ and repair scripts are on the head, and both levels have passed their
 sign-off on them (runs `lane_recovery3` and `top_recovery7`). Not run on
 the head: one `make signoff` from a clean checkout. The top's repair rounds
 end with a hold round at the fast corner, after which the slow corner was
-read by the sign-off run only (+0.103 ns).
+read by the sign-off run only (+0.103 ns). `make handoff` and `make
+handoff-check` ran on the head's results and passed all four items; the
+integration notes still give release 1.0's figures.
 
 Scripts that the head's rounds do not run stay in the tree:
 `flow/bd_top/eco_clock_split.tcl`, a round that buffers far load clusters
