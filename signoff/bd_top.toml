@@ -148,4 +148,4 @@ plusargs = ["+test=buffer"]
 [[extra_bench]]
 top      = "bd_top_port_tb"
 files    = ["tb/fe_phase.sv", "tb/apb_master.sv", "tb/llr_source.sv", "tb/dci_sink.sv", "tb/record_scoreboard.sv", "tb/dci_encoder.sv", "tests/bench/bd_top_port_tb.sv"]
-plusargs = ["+test=take_point", "+test=core_reset_apb", "+test=queued_adds"]
+plusargs = ["+test=take_point", "+test=core_reset_apb", "+test=queued_adds", "+test=commit_hold", "+test=commit_enable"]

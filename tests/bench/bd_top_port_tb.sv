@@ -1,5 +1,5 @@
 // ============================================================================
-// bd_top_port_tb.sv  Take points, core reset on APB and queued adds
+// bd_top_port_tb.sv  Take points, commits, APB in core reset, queued adds
 // ============================================================================
 
 module bd_top_port_tb;
@@ -776,6 +776,388 @@ module bd_top_port_tb;
   endtask
 
   // ==========================================================================
+  // commit_hold
+  // ==========================================================================
+
+  // Both search spaces run Rmax 1 with two aggregation 1 candidates at ECCE 0,
+  // so every one-beat subframe makes a boundary and the decodes hold the
+  // stream. Words 0 to 11 of both banks are filled once with a code word
+  // scrambled by an RNTI that is not enabled, and every later beat rewrites
+  // word 0 with the same LLRs, so every candidate decodes without a match.
+  // Every commit re-stages the same set. The next one starts only after both
+  // search spaces have taken it, because until then a take point beat may
+  // rightly hold the write.
+  localparam int          HOLD_COMMITS    = 8;
+  localparam int          FIRST_COMMIT    = 3000;
+  localparam int          COMMIT_SPACING  = 2000;
+  localparam int          REACH_PCLK      = 5;
+  localparam int          RELEASE_PCLK    = 12;
+  localparam int          HOLD_LIMIT_PCLK = 2000;
+  localparam int          SETTLE_BEATS    = 3;
+  localparam int          OPEN_MINIMUM    = 5;
+  localparam int          FEED_DEPTH      = 4;
+  localparam int          FILL_SIZE       = 16;
+  localparam logic [15:0] FILL_RNTI       = 16'h6b2d;
+  localparam logic [31:0] FILL_PAYLOAD    = 32'h9c4e_0000;
+
+  logic        feeding        = 1'b0;
+  logic [1:0]  feed_spaces    = 2'b11;
+  logic [1:0]  expect_spaces  = 2'b11;
+  int          next_tag[2]    = '{0, 0};
+  logic [31:0] space_state    = 32'h2f6b_1d35;
+  logic [35:0] fill_llrs[12];
+  int          timed_commits  = 0;
+
+  // Every beat taken, by the clk_fe edge that took it
+  realtime beat_edge[$];
+  int      beat_space[$];
+
+  always @(posedge clk_vit)
+    if (beat_taken) begin
+      beat_edge.push_back($realtime - period_ns);
+      beat_space.push_back(int'(beat_data[36]));
+    end
+
+  logic    write_watch = 1'b0;
+  realtime write_done  = 0.0;
+
+  always @(posedge pclk)
+    if (write_watch && apb_psel && apb_penable && apb_pready === 1'b1)
+      write_done = $realtime;
+
+  function automatic logic [31:0] space_word(input logic enable);
+    return {enable, 9'h0, 6'd1, 2'b00, 6'(FILL_SIZE), 8'h00};
+  endfunction
+
+  task automatic make_fill();
+    logic [1727:0] bits;
+    bits = u_encoder.encode(FILL_SIZE + 16, 1, FILL_PAYLOAD, FILL_RNTI);
+    for (int n = 0; n < 12; n++)
+      for (int i = 0; i < 6; i++)
+        fill_llrs[n][6 * i +: 6] = bits[6 * n + i] ? 6'(-31) : 6'(31);
+  endtask
+
+  // Rmax 1, SIZE0 16, entries 0 and 1 of level 0, four RNTIs other than
+  // FILL_RNTI
+  task automatic configure_spaces(input logic [1:0] enable);
+    for (int j = 0; j < 4; j++)
+      apb_write(12'(RNTI0 + 4 * j), {15'd0, 1'b1, 16'(16'h1111 * (j + 1))});
+    for (int ss = 0; ss < 2; ss++) begin
+      apb_write(12'(SS_CFG0 + 4 * ss), space_word(enable[ss]));
+      apb_write(cand_address(ss, 0, 0), cand_word(0, 0));
+      apb_write(cand_address(ss, 0, 1), cand_word(0, 0));
+    end
+  endtask
+
+  function automatic int draw_space();
+    space_state = space_state ^ (space_state << 13);
+    space_state = space_state ^ (space_state >> 17);
+    space_state = space_state ^ (space_state << 5);
+    return int'(space_state[7]);
+  endfunction
+
+  task automatic push_fill(input int ss);
+    expect_boundary(ss, next_tag[ss], 2);
+    for (int n = 0; n < 12; n++)
+      u_source.push(beat_word(ss, next_tag[ss], fill_llrs[n]), n == 11);
+    next_tag[ss]++;
+  endtask
+
+  task automatic push_single(input int ss);
+    if (expect_spaces[ss])
+      expect_boundary(ss, next_tag[ss], 2);
+    u_source.push(beat_word(ss, next_tag[ss], fill_llrs[0]), 1'b1);
+    next_tag[ss]++;
+  endtask
+
+  // One-beat subframes in a fixed random order of the spaces in feed_spaces
+  task automatic feed_stream();
+    int ss;
+    while (feeding) begin
+      if (u_source.pending() < FEED_DEPTH && feed_spaces != 2'b00) begin
+        ss = draw_space();
+        if (!feed_spaces[ss])
+          ss = 1 - ss;
+        push_single(ss);
+      end
+      @(posedge clk_vit);
+    end
+  endtask
+
+  // The port has taken a beat of each search space since the last commit
+  // completed and SETTLE_BEATS more behind the later one, so both take points
+  // have left the input buffer.
+  function automatic logic takes_done(input int from, input realtime completion);
+    int first[2];
+    int later;
+    first = '{-1, -1};
+    for (int n = from; n < beat_edge.size(); n++)
+      if (beat_edge[n] > completion && first[beat_space[n]] < 0)
+        first[beat_space[n]] = n;
+    if (first[0] < 0 || first[1] < 0)
+      return 1'b0;
+    later = first[0] > first[1] ? first[0] : first[1];
+    return beat_edge.size() - 1 - later >= SETTLE_BEATS;
+  endfunction
+
+  task automatic wait_takes(input int from, input realtime completion, input int completion_cycle);
+    int waited;
+    waited = 0;
+    while ((cycle < completion_cycle + COMMIT_SPACING || !takes_done(from, completion))
+           && waited < EOB_TIMEOUT) begin
+      @(posedge clk_vit);
+      waited++;
+    end
+    if (!takes_done(from, completion)) begin
+      fail($sformatf("the port took no beat of one search space, or fewer than %0d beats behind it, within %0d clk_vit cycles after commit %0d",
+                     SETTLE_BEATS, EOB_TIMEOUT, timed_commits));
+      finish_run();
+    end
+  endtask
+
+  // One CTRL write at a held stream. The request has reached the core five
+  // pclk cycles after the setup phase starts, and once the port has taken two
+  // beats after that, no beat from before the request is left in the input
+  // buffer. The write must then complete within RELEASE_PCLK cycles.
+  task automatic timed_commit(input int number, output realtime completion, output int from);
+    realtime start;
+    realtime reach;
+    realtime second;
+    int      open;
+    int      held;
+    int      during;
+    int      after_reach;
+    logic    completed;
+
+    @(negedge pclk);
+    start = $realtime;
+    reach = start + REACH_PCLK * 2.0 * PCLK_HALF;
+    from  = beat_edge.size() > 4 ? beat_edge.size() - 4 : 0;
+    open  = u_score.awaiting_count;
+    if (open < OPEN_MINIMUM || s_llr_tvalid !== 1'b1)
+      fail($sformatf("commit %0d starts with %0d boundaries open or buffered and s_llr_tvalid %b, so the stream is not held by decodes",
+                     number, open, s_llr_tvalid));
+
+    write_done  = 0.0;
+    write_watch = 1'b1;
+    fork
+      u_apb.write(CTRL, 32'h1, 1'b0);
+    join_none
+    held = 0;
+    while (write_done == 0.0 && held < HOLD_LIMIT_PCLK) begin
+      @(posedge pclk);
+      held++;
+    end
+
+    // Let the stream drain if the write is still held, so that it can end
+    if (write_done == 0.0) begin
+      fail($sformatf("the CTRL write of commit %0d is still held %0d pclk cycles after it started, with %0d beats taken since (Interface Specification, sections 4.3 and 4.4)",
+                     number, HOLD_LIMIT_PCLK, beat_edge.size() - from));
+      feeding = 1'b0;
+      held    = 0;
+      while (write_done == 0.0 && held < HOLD_LIMIT_PCLK) begin
+        @(posedge pclk);
+        held++;
+      end
+      if (write_done == 0.0) begin
+        fail($sformatf("the CTRL write of commit %0d never completed after the stream stopped",
+                       number));
+        finish_run();
+      end
+    end
+    while (u_apb.busy)
+      @(posedge clk_vit);
+    write_watch = 1'b0;
+    completion  = write_done;
+    timed_commits++;
+
+    during      = 0;
+    after_reach = 0;
+    second      = 0.0;
+    for (int n = from; n < beat_edge.size(); n++)
+      if (beat_edge[n] < write_done) begin
+        if (beat_edge[n] > start)
+          during++;
+        if (beat_edge[n] > reach) begin
+          after_reach++;
+          if (after_reach == 2)
+            second = beat_edge[n];
+        end
+      end
+    completed = after_reach < 2;
+
+    $display("run commit_hold: commit %0d on clk_vit edge %0d with %0d boundaries open or buffered, %0d wait states, %0d beats taken during the write, %0d after the request reached the core%s",
+             number, cycle, open, u_apb.last_waits, during, after_reach,
+             completed ? "" : $sformatf(", completed %0.1f pclk cycles after the second of them",
+                                        (write_done - second) / (2.0 * PCLK_HALF)));
+    if (!completed && write_done - second > RELEASE_PCLK * 2.0 * PCLK_HALF)
+      fail($sformatf("the CTRL write of commit %0d was held %0d wait states and completed %0.1f pclk cycles after the port had taken two beats since the request reached the core, %0d beats in all during the write; by then no beat taken before the request is buffered, and no other beat may hold the commit, so the write must complete within %0d pclk cycles (Interface Specification, sections 4.3, 4.4 and 6.7)",
+                     number, u_apb.last_waits, (write_done - second) / (2.0 * PCLK_HALF), during,
+                     RELEASE_PCLK));
+  endtask
+
+  task automatic run_commit_hold();
+    realtime completion;
+    int      from;
+    int      start_cycle;
+    int      start_beats;
+    int      last_tag[2];
+    realtime stream_start;
+
+    make_fill();
+    bring_up();
+    configure_spaces(2'b11);
+    commit();
+    apb_poll(STATUS, 32'h2, 32'h2);
+
+    push_fill(0);
+    push_fill(1);
+    feeding = 1'b1;
+    fork
+      feed_stream();
+    join_none
+
+    wait_beats(1, 0, 12);
+    start_cycle  = cycle;
+    start_beats  = beat_edge.size();
+    stream_start = beat_edge[start_beats - 1];
+    while (cycle < start_cycle + FIRST_COMMIT)
+      @(posedge clk_vit);
+    timed_commit(1, completion, from);
+    for (int number = 2; number <= HOLD_COMMITS; number++) begin
+      wait_takes(from, completion, cycle);
+      timed_commit(number, completion, from);
+    end
+
+    $display("run commit_hold: %0d one-beat subframes taken on clk_vit edges %0d to %0d, one every %0.1f clk_vit cycles",
+             beat_edge.size() - start_beats, start_cycle, cycle,
+             (beat_edge[beat_edge.size() - 1] - stream_start)
+               / ((beat_edge.size() - start_beats) * period_ns));
+    feeding = 1'b0;
+    repeat (2) @(posedge clk_vit);
+    last_tag = '{next_tag[0] - 1, next_tag[1] - 1};
+    wait_boundary(0, last_tag[0]);
+    wait_boundary(1, last_tag[1]);
+    repeat (200) @(posedge clk_vit);
+    if (timed_commits != HOLD_COMMITS)
+      fail($sformatf("%0d of %0d commits were measured", timed_commits, HOLD_COMMITS));
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // commit_enable
+  // ==========================================================================
+
+  // Search space 1 starts with ENABLE 0 while one-beat subframes of search
+  // space 0 hold the stream, so its beats are discarded. The pending set
+  // enables it, and the commit loads that set at once. The last beat of
+  // search space 1 before the write is taken just before the write starts,
+  // while the input buffer is full. No beat of search space 1 taken before
+  // the write may give a boundary, and the subframes after the write must.
+  localparam int ENABLE_BEATS = 24;
+
+  task automatic run_commit_enable();
+    realtime start;
+    int      last_old_tag;
+    int      from;
+    int      held;
+    int      during;
+    int      old_beats;
+    int      start_beats;
+    int      waited;
+    int      last_tag[2];
+
+    make_fill();
+    bring_up();
+    configure_spaces(2'b01);
+    commit();
+    apb_poll(STATUS, 32'h2, 32'h2);
+    apb_write(SS_CFG1, space_word(1'b1));
+
+    expect_spaces = 2'b01;
+    push_fill(0);
+    feeding = 1'b1;
+    fork
+      feed_stream();
+    join_none
+    wait_beats(0, 0, 12);
+    while (cycle < first_beat_cycle[0][0] + FIRST_COMMIT)
+      @(posedge clk_vit);
+
+    // last beat of search space 1 before the write
+    feed_spaces  = 2'b01;
+    last_old_tag = next_tag[1];
+    push_single(1);
+    wait_beats(1, last_old_tag, 1);
+    @(negedge pclk);
+    start       = $realtime;
+    start_beats = beat_edge.size();
+    from        = start_beats > 4 ? start_beats - 4 : 0;
+    old_beats   = 0;
+    for (int n = 0; n < start_beats; n++)
+      if (beat_space[n] == 1)
+        old_beats++;
+    if (beat_space[start_beats - 1] != 1 || s_llr_tready !== 1'b0
+        || u_score.awaiting_count < 4 || old_beats < 2)
+      fail($sformatf("the write starts with s_llr_tready %b, %0d boundaries open or buffered, %0d beats of ss1 taken and the last beat taken of ss%0d, so beat 0 of ss1 tag %0d need not be in the input buffer",
+                     s_llr_tready, u_score.awaiting_count, old_beats,
+                     beat_space[start_beats - 1], last_old_tag));
+
+    write_done  = 0.0;
+    write_watch = 1'b1;
+    fork
+      u_apb.write(CTRL, 32'h1, 1'b0);
+    join_none
+    held = 0;
+    while (write_done == 0.0 && held < HOLD_LIMIT_PCLK) begin
+      @(posedge pclk);
+      held++;
+    end
+    if (write_done == 0.0) begin
+      fail($sformatf("the CTRL write that enables ss1 is still held %0d pclk cycles after it started",
+                     HOLD_LIMIT_PCLK));
+      finish_run();
+    end
+    while (u_apb.busy)
+      @(posedge clk_vit);
+    write_watch = 1'b0;
+    during = 0;
+    for (int n = from; n < beat_edge.size(); n++)
+      if (beat_edge[n] > start && beat_edge[n] < write_done)
+        during++;
+    $display("run commit_enable: %0d beats of ss1 (tags 0 to %0d) taken before the write, which started on clk_vit edge %0d and was held %0d wait states, %0d beats of ss0 taken during it",
+             old_beats, last_old_tag, cycle, u_apb.last_waits, during);
+
+    // Search space 1 from here on decodes
+    push_fill(1);
+    expect_spaces = 2'b11;
+    feed_spaces   = 2'b11;
+    waited = 0;
+    while (beat_edge.size() < start_beats + 12 + ENABLE_BEATS && waited < EOB_TIMEOUT) begin
+      @(posedge clk_vit);
+      waited++;
+    end
+    if (beat_edge.size() < start_beats + 12 + ENABLE_BEATS)
+      fail($sformatf("s_llr took %0d beats within %0d clk_vit cycles after the write that enabled ss1",
+                     beat_edge.size() - start_beats, EOB_TIMEOUT));
+    feeding = 1'b0;
+    repeat (2) @(posedge clk_vit);
+    last_tag = '{next_tag[0] - 1, next_tag[1] - 1};
+    wait_boundary(0, last_tag[0]);
+    wait_boundary(1, last_tag[1]);
+    repeat (200) @(posedge clk_vit);
+
+    for (int tag = 0; tag <= last_old_tag; tag++)
+      if (u_score.is_closed(1, tag))
+        fail($sformatf("EOB record %016h for ss1 tag %0d, whose beat the port took before the commit that enabled ss1 started; a search space with ENABLE 0 takes a committed set at the commit itself, and beats taken before it are discarded (Interface Specification, sections 4.3 and 6.2)",
+                       eob_record[1][tag], tag));
+    $display("run commit_enable: ss1 tags %0d to %0d taken after the write, %0d EOB records of ss1",
+             last_old_tag + 1, last_tag[1], u_score.closed[1].sum() with (int'(item)));
+    finish_run();
+  endtask
+
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -800,6 +1182,8 @@ module bd_top_port_tb;
       "take_point":     run_take_point();
       "core_reset_apb": run_core_reset_apb();
       "queued_adds":    run_queued_adds();
+      "commit_hold":    run_commit_hold();
+      "commit_enable":  run_commit_enable();
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();
