@@ -320,9 +320,9 @@ CTRL         0x000                                ``COMMIT`` = 1, written last
 ===========  ===================================  =====================================
 
 The write to ``CTRL`` is held with ``apb_pready`` low until the core has taken
-the copy, a few ``pclk`` and ``clk_acc`` cycles or longer while a subframe's
-first beat waits at the soft-symbol port (Mahonia-BD Interface
-Specification, section 4.3). A search space without a valid active set takes
+the copy, a few ``pclk`` and ``clk_acc`` cycles or longer while a take point
+beat waits at the soft-symbol port (Mahonia-BD Interface Specification,
+section 4.3). A search space without a valid active set takes
 the set at the commit, and later commits take effect at each search space's
 next take point. Reads return the pending values, not the set that the core
 is using.

@@ -239,7 +239,7 @@ only a commit changes. A write of 1 to ``CTRL.COMMIT`` copies the whole pending
 set (every register of section 4.2 but CTRL and STATUS) into the core. The
 write itself is held with ``apb_pready`` low until the core has taken the
 copy, which takes a few ``pclk`` and ``clk_acc`` cycles, or longer while a
-subframe's first beat waits at the soft-symbol port (below). Any later access
+take point beat waits in the port's input buffer (below). Any later access
 then completes normally. The copy is held in the core as the staged set.
 
 Search space ``s`` takes the staged set as its active set at its next take
@@ -260,16 +260,17 @@ input buffer until the take is done (section 6.7). The old candidates are
 therefore decoded with the old set, and the window that starts at the take
 point is decoded with the new set.
 
-While a subframe's first beat of either search space is in the input buffer
-(taken by the port but not yet passed on), the core captures no commit. A
-commit whose request arrives then waits, and its write to ``CTRL`` stays held
-until that beat has left the buffer, which for a take point beat is when the
-take is done. A take point beat that the port takes while a commit write is
-held therefore takes the set that was staged when the port took it. That is
-the new set if the core had captured the commit by then, and otherwise the
-set staged before it, in which case the new set is staged for the next take
-point. A second commit before a search space reaches its take point replaces
-the staged set, and that search space takes the newer set.
+While the input buffer holds a take point beat whose take is not yet done,
+the core captures no commit. A commit whose request arrives then waits, and
+its write to ``CTRL`` stays held, until that take is done. The take point
+beat therefore takes the set that was staged when the port took it, and the
+new set is staged for the next take point. Other beats in the buffer do not
+delay the capture. A beat that the port took before the core captured a
+commit is handled as if the commit had come after it. It is never a take
+point, and where its search space takes the new set at the commit itself, the
+beat is discarded with the old set (section 6.2). A second commit before a
+search space reaches its take point replaces the staged set, and that search
+space takes the newer set.
 
 4.4 Access stalls
 -----------------
@@ -282,7 +283,7 @@ the staged set, and that search space takes the newer set.
   ``apb_pready`` is already high when ``rst_n`` falls, which completes on the
   next ``pclk`` edge;
 - during a commit, for the write to ``CTRL`` that started it, also while the
-  capture waits for a subframe's first beat to leave the input buffer
+  capture waits for the take of a take point beat in the input buffer
   (section 4.3);
 - after ``presetn`` ends, until the pending registers have been cleared, which
   happens only when no commit handshake is in flight.
@@ -471,10 +472,9 @@ Commit while candidates are queued          The take point beat waits for
                                             them in the input buffer and takes
                                             the set staged when the port took
                                             it (4.3).
-Commit while a subframe's first beat is in  The core captures the commit once
-the input buffer                            the beat has left the buffer, and
-                                            the write to ``CTRL`` is held until
-                                            then (4.3).
+Commit while a take point beat is in the    The write to ``CTRL`` is held until
+input buffer                                the take is done. Other buffered
+                                            beats do not hold it (4.3).
 ``div_sync`` while traffic runs             Only lengthens clock cycles
                                             (section 3). No beat or record is
                                             lost.

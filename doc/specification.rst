@@ -338,8 +338,11 @@ core has left reset. What each reset alone does is given in the Interface
 Specification, section 7. The configuration crosses from ``pclk`` to
 ``clk_acc`` by a four-phase request and acknowledge through two-flop
 synchronizers, whose reset state is idle on both sides. The capture on
-``clk_acc`` waits while a subframe's first beat is in the ingress skid buffer,
-so that the set that decided the beat's take point is the one taken there.
+``clk_acc`` waits while a take point beat in the ingress skid buffer has not
+been taken, so that the set that decided its take point is the one taken
+there. A capture marks the beats already in the buffer, which are then
+never take points and, where the commit loads their search space at once,
+are discarded.
 The pending registers that cross as held data have no asynchronous reset. They are cleared synchronously after ``presetn``,
 once the returned acknowledge shows that no request is in flight, so that
 ``presetn`` in the middle of a commit cannot change the data being captured.

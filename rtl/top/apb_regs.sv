@@ -20,6 +20,9 @@ module apb_regs (
   input  logic                          synced,
   input  logic [1:0]                    take,
   input  logic                          capture_hold,
+  output logic                          capture,
+  output logic [1:0]                    direct,
+  output logic [1:0]                    direct_q,
   output logic                          cfg_valid,
   output logic [1:0]                    staged_pending,
   output logic [1:0][3:0]               staged_rmax_log2,
@@ -431,9 +434,6 @@ module apb_regs (
   // ==========================================================================
 
   logic       req_seen;
-  logic       capture;
-  logic [1:0] direct;
-  logic [1:0] direct_q;
   logic [1:0] load;
 
   sync2 u_req_sync (
@@ -443,8 +443,8 @@ module apb_regs (
     .q     (req_seen)
   );
 
-  // The acknowledge follows the capture, which waits while a subframe's
-  // first beat is buffered at the soft-symbol port
+  // The acknowledge follows the capture, which waits while a take point beat
+  // that the soft-symbol port has taken is still buffered and not yet taken
   assign capture = req_seen & !ack_q & !capture_hold;
 
   always_ff @(posedge clk_acc or negedge rst_acc_n) begin

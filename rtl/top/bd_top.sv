@@ -80,6 +80,9 @@ module bd_top (
   logic [1:0]            take;
   logic [1:0]            staged_pending;
   logic                  capture_hold;
+  logic                  capture;
+  logic [1:0]            direct;
+  logic [1:0]            direct_q;
   logic [1:0][3:0]       staged_rmax_log2;
   logic [1:0]            act_enable;
   logic [1:0][3:0]       act_rmax_log2;
@@ -109,6 +112,9 @@ module bd_top (
     .synced           (synced),
     .take             (take),
     .capture_hold     (capture_hold),
+    .capture          (capture),
+    .direct           (direct),
+    .direct_q         (direct_q),
     .cfg_valid        (cfg_valid),
     .staged_pending   (staged_pending),
     .staged_rmax_log2 (staged_rmax_log2),
@@ -175,6 +181,9 @@ module bd_top (
     .act_cand         (act_cand),
     .take             (take),
     .capture_hold     (capture_hold),
+    .capture          (capture),
+    .direct           (direct),
+    .direct_q         (direct_q),
     .queued           (queued),
     .load_want        (load_want),
     .load_claim       (load_claim),

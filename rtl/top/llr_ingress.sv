@@ -19,6 +19,9 @@ module llr_ingress (
   // Staged and active sets
   input  logic [1:0]         staged_pending,
   output logic               capture_hold,
+  input  logic               capture,
+  input  logic [1:0]         direct,
+  input  logic [1:0]         direct_q,
   input  logic [1:0][3:0]    staged_rmax_log2,
   input  logic [1:0]         act_enable,
   input  logic [1:0][3:0]    act_rmax_log2,
@@ -172,8 +175,12 @@ module llr_ingress (
   logic [4:0] word_ecce;
   logic [8:0] head_word;
 
+  logic [1:0]  slot_stale;
+  logic [1:0]  slot_direct;
+  logic        move;
+
   assign head_rmax_log2 = act_rmax_log2[head_space];
-  assign head_enable    = act_enable[head_space];
+  assign head_enable    = act_enable[head_space] & ~slot_direct[read_pointer[0]];
   assign head_hops      = act_hop[head_space];
   assign head_cands     = act_cand[head_space];
   assign head_hop       = head_hops[5 * head_tag[1:0] +: 5];
@@ -213,6 +220,7 @@ module llr_ingress (
 
   assign head_take_point = head_valid
                          & head_index_zero
+                         & ~slot_stale[read_pointer[0]]
                          & staged_pending[head_space]
                          & ((head_tag & low_mask(head_rmax_log2)) == 11'd0)
                          & ((head_tag & low_mask(staged_rmax_log2[head_space])) == 11'd0);
@@ -240,19 +248,52 @@ module llr_ingress (
   assign take[0] = take_armed & ~take_space;
   assign take[1] = take_armed & take_space;
 
-  // A subframe's first beat decides its take point with the set staged when
-  // the port took it, so no commit is captured while such a beat is buffered.
+  // Buffered beats older than the staged set
+  // A capture marks every beat already buffered. A marked beat is no take
+  // point, and one whose search space the commit loads at once is discarded
+  // with the old set, so only an unmarked take point beat holds the capture.
+  // A beat never enters a slot on the edge that frees it.
+  logic [1:0]  fill;
+  logic [1:0]  slot_full;
   logic        behind_valid;
   logic [48:0] behind;
   logic        behind_space;
+  logic [10:0] behind_tag;
   logic        behind_index_zero;
+  logic        behind_take_point;
 
-  assign behind_valid      = (write_pointer - read_pointer) == 2'd2;
+  assign fill = write_pointer - read_pointer;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    assign slot_full[slot] = (fill == 2'd2) | ((fill == 2'd1) & (read_pointer[0] == 1'(slot)));
+
+    always_ff @(posedge clk_acc or negedge rst_acc_n) begin
+      if (!rst_acc_n) begin
+        slot_stale[slot]  <= 1'b0;
+        slot_direct[slot] <= 1'b0;
+      end else if (move && (read_pointer[0] == 1'(slot))) begin
+        slot_stale[slot]  <= 1'b0;
+        slot_direct[slot] <= 1'b0;
+      end else if (capture && slot_full[slot]) begin
+        slot_stale[slot]  <= 1'b1;
+        slot_direct[slot] <= slot_direct[slot] | direct[fifo_data[slot][36]];
+      end
+    end
+  end
+
+  assign behind_valid      = fill == 2'd2;
   assign behind            = fifo_data[~read_pointer[0]];
   assign behind_space      = behind[36];
+  assign behind_tag        = behind[47:37];
   assign behind_index_zero = (behind_space == head_space) ? head_last
                            : (ecce_count[behind_space] == 5'd0) && (beat_count[behind_space] == 4'd0);
-  assign capture_hold      = (head_valid & head_index_zero) | (behind_valid & behind_index_zero);
+  assign behind_take_point = behind_valid
+                           & behind_index_zero
+                           & ~slot_stale[~read_pointer[0]]
+                           & staged_pending[behind_space]
+                           & ((behind_tag & low_mask(act_rmax_log2[behind_space])) == 11'd0)
+                           & ((behind_tag & low_mask(staged_rmax_log2[behind_space])) == 11'd0);
+  assign capture_hold      = head_take_point | behind_take_point;
 
   // ==========================================================================
   // Issue stage
@@ -270,9 +311,10 @@ module llr_ingress (
   logic [3:0]       stage_close;
   logic [3:0][5:0]  stage_range;
   logic             issue;
-  logic             move;
 
-  assign move = head_valid & ~head_take_point & (~stage_valid | issue);
+  // No beat moves on the edge that loads its search space's set at the
+  // commit itself, so the beats behind that edge see the loaded set.
+  assign move = head_valid & ~head_take_point & ~direct_q[head_space] & (~stage_valid | issue);
 
   always_ff @(posedge clk_acc or negedge rst_acc_n) begin
     if (!rst_acc_n) begin
