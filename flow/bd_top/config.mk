@@ -179,8 +179,11 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_
 # core carries no rows, hence no pin access and no follow-pin vias, and the
 # overflow that is left lies where the bank channels meet the spine: at
 # 0.65 and 0.50 global route had 524 overflows after 10 iterations and 135
-# after 20, at 0.55 and 0.40 it had 45 and 9 (run top_recovery4).
-export GRT_LAYER_ADJUSTMENTS = Metal2 0.55 Metal3 0.40 Metal4 0.15 Metal5 0.15
+# after 20, at 0.55 and 0.40 it had 45 and 9 (run top_recovery4), and on
+# the placement of run top_commit1 it still had 48 after 30. At 0.50 and
+# 0.35 that placement routed without overflow after 10 iterations, with
+# 9% less wire.
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.50 Metal3 0.35 Metal4 0.15 Metal5 0.15
 
 # Slew, capacitance and setup are repaired on the global routes, and the
 # antenna diodes placed, by post_global_route.tcl instead of the flow's own
