@@ -252,14 +252,22 @@ export POST_DETAIL_ROUTE_TCL        = $(TOP_DIR)/post_detail_route.tcl
 # buffers had been legalized far along the full tie rows under the SRAM: a
 # round puts a narrower buffer into a gap of those rows next to each such
 # pin (eco_sram_near.tcl). A hold round follows them. The three were
-# appended to the list that the run had used.
-export ECO_ROUNDS              = tree align trim fast slow slow fast slow slow_if slow_if sram hold slow hold fanout sram_near hold
+# appended to the list that the run had used. On run top_commit1 the
+# rounds left a few clk_acc sinks late behind sink buffers at the far ends
+# of long tree nets (0.747 ns of skew flat at the slow corner), and
+# scan_out[3] under its hold budget flat at the fast corner: a late round
+# takes delay buffers out of the chains ahead of such subtrees
+# (eco_clock_late.tcl), a slow and a hold round follow, and a ports round
+# puts a delay cell ahead of the output (eco_port_delay.tcl).
+export ECO_ROUNDS              = tree align trim fast slow slow fast slow slow_if slow_if sram hold slow hold fanout sram_near hold late slow hold ports
 export ECO_TREE_TCL            = $(TOP_DIR)/eco_clock_tree.tcl
 export ECO_ALIGN_TCL           = $(TOP_DIR)/eco_clock_align.tcl
 export ECO_TRIM_TCL            = $(TOP_DIR)/eco_clock_trim.tcl
 export ECO_SRAM_TCL            = $(TOP_DIR)/eco_sram_outputs.tcl
 export ECO_FANOUT_TCL          = $(TOP_DIR)/eco_clock_fanout.tcl
 export ECO_SRAM_NEAR_TCL       = $(TOP_DIR)/eco_sram_near.tcl
+export ECO_LATE_TCL            = $(TOP_DIR)/eco_clock_late.tcl
+export ECO_PORTS_TCL           = $(TOP_DIR)/eco_port_delay.tcl
 export ECO_CLOCK_CORNER        = slow
 export ECO_ROUTE_END_ITERATION = 10
 
@@ -273,6 +281,11 @@ export ECO_ROUTE_END_ITERATION = 10
 # the slow corner (trials of run top_recovery7).
 export CLOCK_ALIGN_SINKS      = 100
 export CLOCK_ALIGN_GATE_SINKS = 64
+
+# The late round's bound on a subtree's latest sink after the clock's
+# earliest, 0.1 ns inside the skew limit
+export CLOCK_LATE_CLOCKS = clk_acc
+export CLOCK_LATE_SPREAD = 0.6
 
 # A register on a long upper-level clock net had 0.25 ns of clock slew at
 # the slow corner (226 ps at the typical corner against 150 ps), and gets a
@@ -309,3 +322,8 @@ export ECO_ANTENNA_CAR_MARGIN = 5
 # Hold endpoints that a round's repair leaves under 0.05 ns get a delay cell.
 export ECO_HOLD_FLOOR = 0.05
 export ECO_HOLD_CELL  = sg13g2_dlygate4sd1_1
+
+# Outputs that met hold at sign-off by less than the derate on the clock
+# arrival, and missed it flat against the hand-off SDC (-0.013 ns at the
+# fast corner in mode shift on run top_commit1)
+export ECO_PORT_DELAY_PORTS = scan_out[3]
