@@ -258,8 +258,10 @@ export POST_DETAIL_ROUTE_TCL        = $(TOP_DIR)/post_detail_route.tcl
 # scan_out[3] under its hold budget flat at the fast corner: a late round
 # takes delay buffers out of the chains ahead of such subtrees
 # (eco_clock_late.tcl), a slow and a hold round follow, and a ports round
-# puts a delay cell ahead of the output (eco_port_delay.tcl).
-export ECO_ROUNDS              = tree align trim fast slow slow fast slow slow_if slow_if sram hold slow hold fanout sram_near hold late slow hold ports
+# puts a delay cell ahead of the output (eco_port_delay.tcl). The slow
+# round after the late one left a bank SRAM output over its capacitance
+# limit again, so an SRAM round and a hold round end the list.
+export ECO_ROUNDS              = tree align trim fast slow slow fast slow slow_if slow_if sram hold slow hold fanout sram_near hold late slow hold ports sram_near hold
 export ECO_TREE_TCL            = $(TOP_DIR)/eco_clock_tree.tcl
 export ECO_ALIGN_TCL           = $(TOP_DIR)/eco_clock_align.tcl
 export ECO_TRIM_TCL            = $(TOP_DIR)/eco_clock_trim.tcl

@@ -9,22 +9,29 @@
 # it flat. Each port in ECO_PORT_DELAY_PORTS gets an ECO_HOLD_CELL ahead of
 # the buffer that drives it.
 
+set block [ord::get_db_block]
 set port_delays 0
 foreach name $::env(ECO_PORT_DELAY_PORTS) {
-  set port [get_ports -quiet $name]
-  if {$port eq ""} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
     utl::error FLW 210 "Port $name not found."
   }
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    utl::error FLW 211 "Port $name has no single driving pin."
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 211 "Port $name has no driving pin."
   }
-  set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-  if {[llength $input] != 1} {
+  set inst [$driver getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs [[$iterm getMTerm] getName]
+    }
+  }
+  if {[llength $inputs] != 1} {
     utl::error FLW 212 "Port $name is not driven by a buffer."
   }
-  insert_buffer -load_pins $input -buffer_cell $::env(ECO_HOLD_CELL) \
-    -buffer_name port_delay -net_name port_delay_net
+  insert_buffer -load_pins [get_pins [$inst getName]/[lindex $inputs 0]] \
+    -buffer_cell $::env(ECO_HOLD_CELL) -buffer_name port_delay -net_name port_delay_net
   incr port_delays
 }
 utl::info FLW 213 "Delay cells ahead of output ports: $port_delays."
