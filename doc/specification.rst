@@ -665,7 +665,13 @@ sets lie along 2 mm of the spine, and the tree builder's subtrees below
 their gates arrived up to 1.05 ns apart; aligned as one group at the gate,
 their late subtrees set ``clk_acc``'s skew at 1.22 to 1.47 ns and its
 insertion delay at 5.57 to 5.83 ns (runs ``top_recovery6`` and
-``top_recovery7``).
+``top_recovery7``). The repair rounds after the alignment add sink buffers
+at the far ends of long tree nets, which left a few sinks of a subtree
+late while its median stayed on time (0.747 ns of ``clk_acc`` skew in run
+``top_commit1``). A last clock round therefore takes delay buffers out of
+the chain ahead of each subtree whose latest sink lies more than 0.6 ns
+after the clock's earliest, as long as the subtree's earliest sink stays
+after the clock's.
 
 The APB's 59 register group gates (the pending configuration copies) are
 left where the tree builder hangs them, on leaves of the ``pclk`` tree, and
@@ -727,10 +733,10 @@ hand-off database of run ``top_pass7`` measured 0.518 ns within a domain,
 the slow corner. Read against the hand-off constraints and the platform's
 Liberty views, which sign-off reads, the same database gives 0.515 ns,
 0.358 ns and 4.625 ns. At the goal's outline, with the configuration sets' gated
-trees aligned below their gates, the hand-off database of run
-``top_recovery7`` measured 0.676 ns within a domain (``clk_vit``;
-``clk_acc`` 0.605 ns), 0.413 ns at crossing registers and 4.957 ns of
-insertion delay, flat at the slow corner with sign-off's parasitics.
+trees aligned below their gates and the late round, the hand-off database
+of run ``top_commit1`` measured 0.586 ns within a domain (``clk_acc``),
+0.472 ns at crossing registers and 4.736 ns of insertion delay, flat at the
+slow corner with sign-off's parasitics.
 
 The bank SRAM clock pins are sinks of the ``clk_acc`` tree beside the bank
 registers and arrive within their spread, as listed below for the hand-off
@@ -767,14 +773,14 @@ before the power grid is built, and chains are stitched by location after
 global placement. A synchronizer's first stage is always followed on its
 chain by its own second stage, so that no chain ends on a first stage. The
 chains are listed below, with the lengths that the floorplan check traced in
-the placed databases of runs ``lane_recovery3`` and ``top_recovery7``.
+the placed databases of runs ``lane_recovery3`` and ``top_commit1``.
 
 =============  ======  ===========================  ===========================
 Level          Chains  Flops per chain              Ports
 =============  ======  ===========================  ===========================
 ``bd_lane``    4       882, 882, 882, 879           ``scan_in[3:0]``,
                                                     ``scan_out[3:0]``
-``bd_top``     4       1,443, 1,443, 1,443, 1,443   ``scan_in[3:0]``,
+``bd_top``     4       1,444, 1,444, 1,444, 1,444   ``scan_in[3:0]``,
                                                     ``scan_out[3:0]``
 each lane in   4       through the lane's pins      ``scan_in[4l+7:4l+4]``,
 the top                                             ``scan_out[4l+7:4l+4]``

@@ -74,4 +74,8 @@ Run                      Level    Stage reached  WNS     TNS     Hold    Overflo
 ``top_recovery7`` (a)    bd_top   global route   -0.59   -6.60   -3.29   0         n/a     n/a      flow
 ``top_recovery7`` (r12)  bd_top   repair rounds  +0.183  n/a     +0.080  0         n/a     n/a      flow
 ``top_recovery7``        bd_top   repair rounds  +0.103  0.00    +0.036  0         0       853,730  sign-off
+``top_commit1`` (g)      bd_top   global route   n/a     n/a     n/a     48        n/a     n/a      flow
+``top_commit1`` (a)      bd_top   global route   -1.25   -6.60   -2.34   0         n/a     n/a      flow
+``top_commit1`` (r17)    bd_top   repair rounds  +0.040  0.00    +0.065  0         0       858,580  sign-off
+``top_commit1``          bd_top   repair rounds  +0.010  0.00    +0.062  0         0       859,190  sign-off
 =======================  =======  =============  ======  ======  ======  ========  ======  =======  ========

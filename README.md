@@ -8,20 +8,32 @@ decode lanes (`bd_lane`), each with a tail-biting Viterbi decoder, a 256x64
 survivor SRAM and a CRC check against four RNTIs. Matching DCIs leave on an
 AXI4-Stream port, and the configuration sits behind APB3.
 
-![bd_top after the clock and repair rounds (run top_recovery7): the bank column in the west with its channels, the spine, and the lane quad in the east with the survivor SRAMs along the channel between its rows; straps and pins on TopMetal1 and TopMetal2 and the placement boundary hidden](runs/top_recovery7.png)
+![bd_top after the clock and repair rounds (run top_commit1): the bank column in the west with its channels, the spine, and the lane quad in the east with the survivor SRAMs along the channel between its rows; straps and pins on TopMetal1 and TopMetal2 and the placement boundary hidden](runs/top_commit1.png)
 
 The head is release 1.1's design: the area recovery with the three port
-repairs. **Both levels pass their sign-off** (`SIGNOFF PASS`): the lane with
-30 checks (run `lane_recovery3`) and the top with 30 checks (run
-`top_recovery7`), on the sources of commit `d500769`. They were built to
-GDS from an empty build folder with the flow's make targets, stage by stage
-in one build folder (the lane, then the top to its routed database, then
-its repair rounds, then each sign-off run), not by one `make signoff` from
-a clean checkout, which has not been run on the head. Flat timing of the top with its four lanes
-(`make flat-timing`, on both sign-off runs' netlists and parasitics)
-passed all nine of its checks: insertion 4.957 ns, skew within a domain
-0.676 ns (`clk_vit`; `clk_acc` 0.605 ns) and 0.413 ns at crossings, flat at
-the slow corner.
+repairs and the commit capture repair. **Both levels pass their sign-off**
+(`SIGNOFF PASS`): the lane with 30 checks (run `lane_recovery3`, on the
+sources of commit `d500769`, whose lane sources the head keeps) and the top
+with 30 checks (run `top_commit1`, on the sources of commit `be283f6`).
+They were built to GDS with the flow's make targets, stage by stage in one
+build folder (the lane, then the top to its routed database, then its
+repair rounds, then each sign-off run), not by one `make signoff` from a
+clean checkout, which has not been run on the head. Flat timing of the top
+with its four lanes (`make flat-timing`, on both sign-off runs' netlists
+and parasitics) passed all nine of its checks: insertion 4.736 ns, skew
+within a domain 0.586 ns (`clk_acc`) and 0.472 ns at crossings, flat at the
+slow corner. Setup closes by +0.010 ns at the slow corner, the thinnest
+margin of the head.
+
+The commit capture repair (commit `5585948`): a write of 1 to `CTRL` waits
+only while a take point beat in the soft-symbol port's input buffer has not
+been taken, and beats that the port took before the capture keep the set
+they were taken with (Interface Specification, section 4.3). Before it, the
+capture waited for every first beat in the buffer, so that with one-beat
+subframes held by decodes a commit write stayed held for hundreds to
+thousands of `clk_vit` cycles. The port testbench's runs `commit_hold` and
+`commit_enable` cover it, and `commit_hold` fails on the RTL before the
+repair (`tb/README.rst`, sections 9.4 to 9.6).
 
 The port repairs (commit `16aa60b`): a commit made after the port took a
 take point beat is no longer taken at that take point, no APB access
@@ -43,43 +55,44 @@ top's cells belong. The budget is in section 7.3 of the specification.
 | Lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks, every figure equal to the one recorded | `lane_recovery3` |
 | Lane setup, hold (sign-off) | +0.215, +0.031 ns | +0.292, +0.093 ns | `lane_recovery3` |
 | Lane power | 48.9 mW | 36.1 mW | `lane_recovery3` |
-| Top die | 3574.08 x 2233.98 um, 7.98 mm2 | 3368.64 x 2105.46 um, 7.09 mm2 (goal 7.1) | `top_recovery7` |
-| Top utilization | 29.6% of the rows | 50.1% after placement, 54.8% with repair and tree cells | `top_recovery7` |
-| Top global route | 0 overflow, 5.89 m | 0 overflow, 5.77 m, clock nets on Metal4 and Metal5 | `top_recovery7` |
-| Top detailed route | 0 violations | 0 violations, 4.80 m, 147 antenna diodes | `top_recovery7` |
-| Top sign-off | `SIGNOFF OPEN`, die-area goal open | `SIGNOFF PASS`, 30 checks | `top_recovery7` |
-| Top setup, hold (sign-off) | +0.182, +0.051 ns | +0.103, +0.036 ns | `top_recovery7` |
-| Top power (sign-off, top bench) | 245.6 mW | 173.4 mW | `top_recovery7` |
-| `clk_acc` after the clock rounds | 0.550 ns of skew (flat, sign-off parasitics) | 0.605 ns of skew flat on the hand-off database with sign-off's parasitics; 0.530 ns after the trim round on the flow's extraction, aligned below its gates, against 1.221 ns with each gated group aligned at its gate | `top_recovery7` |
+| Top die | 3574.08 x 2233.98 um, 7.98 mm2 | 3368.64 x 2105.46 um, 7.09 mm2 (goal 7.1) | `top_commit1` |
+| Top utilization | 29.6% of the rows | 50.2% after placement, 54.9% with repair and tree cells | `top_commit1` |
+| Top global route | 0 overflow, 5.89 m | 0 overflow, 5.57 m, clock nets on Metal4 and Metal5 | `top_commit1` |
+| Top detailed route | 0 violations | 0 violations, 4.73 m | `top_commit1` |
+| Top sign-off | `SIGNOFF OPEN`, die-area goal open | `SIGNOFF PASS`, 30 checks | `top_commit1` |
+| Top setup, hold (sign-off) | +0.182, +0.051 ns | +0.010, +0.062 ns | `top_commit1` |
+| Top power (sign-off, top bench) | 245.6 mW | 173.3 mW | `top_commit1` |
+| `clk_acc` after the clock rounds | 0.550 ns of skew (flat, sign-off parasitics) | 0.586 ns of skew flat on the hand-off database with sign-off's parasitics, after a late round that takes delay buffers out of chains ahead of subtrees with late sinks (0.747 ns before it) | `top_commit1` |
 
 ## Targets and results
 
 The table gives each target of the specification against the head's
-figure, with the run that measured it (records in `runs/`). Both runs used
-the sources of commit `d500769`; the run records name the commands.
+figure, with the run that measured it (records in `runs/`). The top's run
+used the sources of commit `be283f6` and the lane's those of `d500769`. The
+run records name the commands.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, lane | 7.234 ns, slow corner, 5% OCV | setup slack +0.292 ns, hold +0.093 ns (sign-off) | `lane_recovery3` |
-| Clock, top, setup | 7.234 ns, slow corner, 5% OCV | +0.103 ns, `div_sync` to the phase counter (sign-off, every mode and corner) | `top_recovery7` |
-| Clock, top, hold | 0 ns, every corner | +0.036 ns, mode `shift`, fast corner; mode `func` +0.067 ns (sign-off) | `top_recovery7` |
-| Global route, top | no overflow | 0 overflow, 5.77 m of wire | `top_recovery7` |
-| Detailed route, top | no violation | 0 violations after routing and in every repair round; sign-off routing and antenna checks pass | `top_recovery7` |
-| DRC, top | no marker | 0 markers of the kit's deck on the hand-off GDS (`eco`) | `top_recovery7` |
-| Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over; worst capacitance 56.35 fF of 64 at an SRAM output, slow corner | `top_recovery7` |
-| Throughput, 48 aggregation-24 decodes | 13,824 clk_vit cycles | 11,716 cycles (sign-off goal) | `top_recovery7` |
+| Clock, top, setup | 7.234 ns, slow corner, 5% OCV | +0.010 ns, `u_sched.describe_level[1]` to `u_sched.load_last[8]` (sign-off, every mode and corner) | `top_commit1` |
+| Clock, top, hold | 0 ns, every corner | +0.062 ns, mode `shift`, fast corner; mode `func` +0.080 ns (sign-off) | `top_commit1` |
+| Global route, top | no overflow | 0 overflow, 5.57 m of wire | `top_commit1` |
+| Detailed route, top | no violation | 0 violations after routing and in every repair round; sign-off routing and antenna checks pass | `top_commit1` |
+| DRC, top | no marker | 0 markers of the kit's deck on the hand-off GDS (`eco`) | `top_commit1` |
+| Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over; worst capacitance 55.75 fF of 64 at an SRAM output, slow corner | `top_commit1` |
+| Throughput, 48 aggregation-24 decodes | 13,824 clk_vit cycles | 11,716 cycles (sign-off goal) | `top_commit1` |
 | Lane utilization | 52% | 52.0% of the rows (floorplan check) | `lane_recovery3` |
-| Top utilization | 50% | 50.1% of the rows after placement, 54.8% with repair and tree cells (floorplan check) | `top_recovery7` |
-| Outline | 1.6:1, at most 7.1 mm2 | 3368.64 x 2105.46 um, 7.09 mm2 (1.6000:1) | `top_recovery7` |
-| Channels between lanes | at most 30 um | 20.16 um (floorplan check) | `top_recovery7` |
-| Insertion delay | 5.1 ns | 4.957 ns flat, slow corner (`u_clk_rst.phase_q[1]`) | `top_recovery7` |
-| Skew in a domain | 0.7 ns | 0.676 ns flat (`clk_vit`), slow corner; `clk_acc` 0.605 ns, `clk_fe` 0.284 ns, `pclk` 0.241 ns | `top_recovery7` |
-| Skew at crossings | 0.8 ns | 0.413 ns flat, slow corner | `top_recovery7` |
-| Flat timing | no negative slack | setup +0.129 ns (func, slow); hold +0.047 ns (shift, fast), +0.077 ns (func, fast) | `top_recovery7` |
-| Static IR drop | 1.5% per level | top 0.166%, lane 0.097% (sign-off) | `top_recovery7`, `lane_recovery3` |
-| Power | none | top 173.4 mW on the top bench workload, each lane counted at 36.1 mW (sign-off) | `top_recovery7` |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | `top_recovery7`, `lane_recovery3` |
-| Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | `top_recovery7` |
+| Top utilization | 50% | 50.2% of the rows after placement, 54.9% with repair and tree cells (floorplan check) | `top_commit1` |
+| Outline | 1.6:1, at most 7.1 mm2 | 3368.64 x 2105.46 um, 7.09 mm2 (1.6000:1) | `top_commit1` |
+| Channels between lanes | at most 30 um | 20.16 um (floorplan check) | `top_commit1` |
+| Insertion delay | 5.1 ns | 4.736 ns flat, slow corner (`u_apb.act_cand[210]`) | `top_commit1` |
+| Skew in a domain | 0.7 ns | 0.586 ns flat (`clk_acc`), slow corner; `clk_vit` 0.422 ns, `clk_fe` 0.408 ns, `pclk` 0.469 ns | `top_commit1` |
+| Skew at crossings | 0.8 ns | 0.472 ns flat, slow corner | `top_commit1` |
+| Flat timing | no negative slack | setup +0.010 ns (func, slow); hold +0.041 ns (shift, fast), +0.061 ns (func, fast) | `top_commit1` |
+| Static IR drop | 1.5% per level | top 0.162%, lane 0.097% (sign-off) | `top_commit1`, `lane_recovery3` |
+| Power | none | top 173.3 mW on the top bench workload, each lane counted at 36.1 mW (sign-off) | `top_commit1` |
+| Coverage | 90% lines and branches | 100% and 100% at both levels; the top's own bench alone 99.8% | `top_commit1`, `lane_recovery3` |
+| Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | `top_commit1` |
 | Mutants, lane | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | `lane_recovery3` |
 
 ## Release 1.0
@@ -120,21 +133,22 @@ on its results alone.
 
 ## Release 1.1
 
-Release 1.1, the area recovery with the port repairs, is the head's
-design; no release commit has been made for it. Its RTL, floorplan, clock
-and repair scripts are on the head, and both levels have passed their
-sign-off on them (runs `lane_recovery3` and `top_recovery7`). Not run on
-the head: one `make signoff` from a clean checkout. The top's repair rounds
-end with a hold round at the fast corner, after which the slow corner was
-read by the sign-off run only (+0.103 ns). `make handoff` and `make
-handoff-check` ran on the head's results and passed all four items; the
-integration notes still give release 1.0's figures.
+Release 1.1, the area recovery with the port repairs and the commit
+capture repair, is the head's design; no release commit has been made for
+it. Its RTL, floorplan, clock and repair scripts are on the head, and both
+levels have passed their sign-off on them (runs `lane_recovery3` and
+`top_commit1`). Not run on the head: one `make signoff` from a clean
+checkout. The top's repair rounds end with a hold round at the fast corner,
+after which the slow corner was read by the sign-off run only (+0.010 ns).
+`make handoff` and `make handoff-check` ran on the head's results (run
+`top_commit1`); the integration notes still give release 1.0's figures.
 
 Scripts that the head's rounds do not run stay in the tree:
 `flow/bd_top/eco_clock_split.tcl`, a round that buffers far load clusters
-of clock nets, was tried on run `top_recovery6` at commit `470337c` and is
-not in `ECO_ROUNDS`; the alignment below the gates (commit `4dda953`)
-replaced it.
+of clock nets, was tried on run `top_recovery6` at commit `470337c` and
+again, unchanged, on run `top_commit1` at commit `81b86d4`, and is not in
+`ECO_ROUNDS`: the alignment below the gates (commit `4dda953`) and the late
+round (commit `44be3e4`) do its work.
 
 ## Layout of the repository
 
