@@ -29,11 +29,11 @@ The commit capture repair (commit `5585948`): a write of 1 to `CTRL` waits
 only while a take point beat in the soft-symbol port's input buffer has not
 been taken, and beats that the port took before the capture keep the set
 they were taken with (Interface Specification, section 4.3). Before it, the
-capture waited for every first beat in the buffer, so that with one-beat
-subframes held by decodes a commit write stayed held for hundreds to
-thousands of `clk_vit` cycles. The port testbench's runs `commit_hold` and
-`commit_enable` cover it, and `commit_hold` fails on the RTL before the
-repair (`tb/README.rst`, sections 9.4 to 9.6).
+capture waited for every first beat in the buffer, and with one-beat
+subframes held by decodes six of the eight commit writes of the port
+testbench's run `commit_hold` stayed held for 145 to 297 `pclk` wait
+states. That run and `commit_enable` cover the repair, and `commit_hold`
+fails on the RTL before it (`tb/README.rst`, sections 9.4 to 9.6).
 
 The port repairs (commit `16aa60b`): a commit made after the port took a
 take point beat is no longer taken at that take point, no APB access
